@@ -1,0 +1,654 @@
+Foyaite-EPI interface
+=====================
+
+This note gives everything that can be seen at the ports and registers of
+``epi_top``, and the interface between ``epi_top`` and its four ``epi_slice``
+instances. The arithmetic behind the data is in the specification
+(``doc/spec.rst``). ``LANES`` is the sizing parameter in ``epi_pkg`` (default
+4), and L = 4 x LANES is the number of lanes in the block (16).
+
+All core-side ports are sampled and driven on the rising edge of ``clk``.
+The register port is on ``reg_clk``. A transfer on a valid/ready pair happens
+in a cycle in which both are high.
+
+Top ports
+---------
+
+North (matrix array)
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``north_psum_valid``
+     - in
+     - 1
+     - a beat is on ``north_psum_data``; allowed only with a credit in hand
+   * - ``north_psum_data``
+     - in
+     - 128 x LANES
+     - one INT32 partial sum per lane; lane j in bits [32j+31:32j]
+   * - ``north_credit``
+     - out
+     - 1
+     - one credit in each cycle in which it is high
+
+One beat carries one token and L consecutive columns. Lane j of the block
+(slice j / LANES, lane j % LANES inside it) takes the partial sum of column
+L x b + j of column block b. Within a group of four tokens the array sends
+block 0 for tokens 0, 1, 2, 3, then block 1 for the four tokens, and so on to
+block N/L - 1. A group has N/4 beats for L = 16 (in general 4 x N/L), and a
+layer has TOKENS/4 groups. The block never stalls a beat: every beat with
+``north_psum_valid`` high is taken.
+
+Credits. The array's credit count must be zero after reset; it adds one for
+each cycle in which ``north_credit`` is high and spends one per beat. The
+block grants credits only while a layer runs. It keeps the number of credits
+granted in the layer at most
+
+* the beats accepted in the layer plus 15,
+* the beats of the groups whose activations and input scales have reached the
+  slices, and
+* the beats in the layer (TOKENS/4 groups of 4 x N/L beats).
+
+So the array never holds more than 15 credits, never sends a beat whose group
+has no activations yet, and holds no credit at the end of a layer. The first
+credits of a layer come one a cycle once the first group's activations are in
+the slices. A beat sent without a credit is taken, but sets
+``ERROR.beat_without_credit``, and its result is undefined.
+
+West (weight loader and activation buffer)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``west_tbl_valid``
+     - in
+     - 1
+     - a table word is offered
+   * - ``west_tbl_ready``
+     - out
+     - 1
+     - high only while tables are open (state TABLES, see below)
+   * - ``west_tbl_addr``
+     - in
+     - 16
+     - table address, map below
+   * - ``west_tbl_data``
+     - in
+     - 128
+     - table word
+   * - ``west_oact_valid``
+     - in
+     - 1
+     - an activation beat is offered
+   * - ``west_oact_ready``
+     - out
+     - 1
+     - high while a layer runs and the slices have room for the beat
+   * - ``west_oact_data``
+     - in
+     - 128
+     - activation beat
+   * - ``west_sexp_valid``
+     - out
+     - 1
+     - a beat of smoothing exponents is offered
+   * - ``west_sexp_ready``
+     - in
+     - 1
+     - the loader takes the beat
+   * - ``west_sexp_data``
+     - out
+     - 128
+     - 16 signed 8-bit exponents
+
+Table address map. Words at addresses outside these ranges are taken and
+dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - addresses
+     - table
+     - address bits
+     - data
+   * - 0x0000 to 0x03FF
+     - column words
+     - [9:8] slice s, [7:0] block m
+     - bits [32i+31:32i] are the column word of lane i of slice s for block m
+       (column L x m + LANES x s + i)
+   * - 0x1000 to 0x1FFF
+     - outlier weights
+     - [11:8] lane j of the block, [7:0] block m
+     - bits [16p+15:16p] are the BF16 outlier weight of position p for column
+       L x m + j
+   * - 0x2000 to 0x23FF
+     - weight maxima
+     - [9] bank, [8:0] word w
+     - bits [16q+15:16q] are the BF16 weight maximum of channel 8w + q; the
+       activation maxima of those eight channels are set to zero
+   * - 0x3000 to 0x307F
+     - outlier lists
+     - [6:0] list index
+     - bits [16p+15:16p] are the channel of position p; bit 15 set marks an
+       empty position
+
+A column word holds the BF16 dequantization factor in bits [15:0], the signed
+smoothing exponent in bits [23:16] and the exclude flag in bit 24. Bits
+[31:25] are kept and have no function.
+
+Activation stream. Each group of a layer needs five beats, in this order:
+the outlier activations of tokens 0, 1, 2 and 3 (eight BF16 values, position
+p in bits [16p+15:16p]), then the input scales (token t's BF16 scale in bits
+[16t+15:16t], bits [127:64] ignored). Beats are taken only while a layer runs.
+The slices hold two groups, so ``west_oact_ready`` is low while two groups
+are stored whose last partial sum has not been taken. A layer takes exactly
+TOKENS/4 groups of five beats, and ``west_oact_ready`` stays low after the
+last one until the next start.
+
+Exponent stream. After END (see the layer sequence) the block offers N/16
+beats; beat k holds the exponents of channels 16k to 16k + 15, channel 16k + i
+in bits [8i+7:8i]. The stream waits on ``west_sexp_ready`` for as long as the
+loader needs, and goes on during the next table load and the next layer.
+
+South (activation buffer)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``south_result_valid``
+     - out
+     - 1
+     - a result beat is on ``south_result_data``
+   * - ``south_result_data``
+     - out
+     - 32 x LANES
+     - one INT8 result per lane; lane j in bits [8j+7:8j]
+   * - ``south_scale``
+     - out
+     - 16
+     - the BF16 scale of the beat's token, valid with ``south_result_valid``
+   * - ``south_outlier_valid``
+     - out
+     - 1
+     - an outlier beat is on ``south_outlier_data``
+   * - ``south_outlier_data``
+     - out
+     - 128
+     - the BF16 values of the listed outlier channels of one token, position
+       p in bits [16p+15:16p], zero for empty positions
+
+Result beats repeat the north order exactly: one beat per accepted partial
+sum beat, token and columns as in that beat. A listed outlier channel gives
+an INT8 result of zero. After the last result beat of a group, and before the
+first outlier beat of the next group, the block sends four outlier beats for
+tokens 0 to 3 of the group, if the list has at least one channel. The
+activation buffer takes every beat, so there is no ready.
+
+East (register port)
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``reg_clk``
+     - in
+     - 1
+     - 200 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - reset of the register side, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - a request; held with its fields until ``reg_ack``
+   * - ``reg_write``
+     - in
+     - 1
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 16
+     - byte address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - high for exactly one ``reg_clk`` cycle per request
+   * - ``reg_rdata``
+     - out
+     - 32
+     - read data, valid in the cycle of ``reg_ack`` (zero for a write)
+
+The requester drops ``reg_req`` in the cycle after ``reg_ack`` or raises it
+again for the next request. A new request is acknowledged only after the
+previous transfer's handshake has finished in both domains, so back-to-back
+requests take longer but are never lost.
+
+Clock, reset and test
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 870 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, synchronous after its synchronizer
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 9
+     - chain inputs; 0 to 7 core chains, 8 the ``reg_clk`` chain
+   * - ``scan_out``
+     - out
+     - 9
+     - chain outputs
+
+Registers
+---------
+
+Registers are 32 bits at byte addresses. Unmapped addresses read zero and
+ignore writes. No read has a side effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - reset
+   * - 0x00
+     - ``ID``
+     - RO
+     - [31:0] 0x45504901
+     - constant
+   * - 0x04
+     - ``COMMAND``
+     - WO
+     - [0] start, [1] end; reads zero
+     - 0
+   * - 0x08
+     - ``STATUS``
+     - RO
+     - [0] tables open, [1] running, [2] write-back busy, [3] exponent
+       stream busy, [4] bank being streamed, [5] end pending
+     - 0x1
+   * - 0x0C
+     - ``ERROR``
+     - W1C
+     - [0] overrun, [1] start refused, [2] beat without credit, [3] command
+       refused
+     - 0
+   * - 0x10
+     - ``COLUMNS``
+     - RW
+     - [12:0] layer width N
+     - 0
+   * - 0x14
+     - ``TOKENS``
+     - RW
+     - [15:0] token count
+     - 0
+   * - 0x18
+     - ``OUTLIERS``
+     - RW
+     - [3:0] input outlier count, 0 to 8
+     - 0
+   * - 0x1C
+     - ``LAYER``
+     - RW
+     - [6:0] index of the outlier list for this layer's outputs
+     - 0
+   * - 0x20
+     - ``BANK``
+     - RW
+     - [0] statistics bank that the layer tracks into
+     - 0
+   * - 0x24
+     - ``ALPHA``
+     - RW
+     - [8:0] smoothing strength, in 1/256 (0 to 256)
+     - 0
+   * - 0x28
+     - ``STAT_INDEX``
+     - RW
+     - [11:0] channel, [12] bank
+     - 0
+   * - 0x2C
+     - ``STAT_DATA``
+     - RO
+     - [15:0] weight maximum, [31:16] activation maximum of that entry
+     - none
+   * - 0x30
+     - ``BEATS``
+     - RO
+     - [23:0] beats accepted in the current layer
+     - 0
+   * - 0x34
+     - ``GROUPS``
+     - RO
+     - [15:0] groups drained in the current layer
+     - 0
+
+Configuration registers (``COLUMNS`` to ``ALPHA``) can be written at any time.
+The block copies them at start, so a write during a layer takes effect at the
+next start. A start is refused, with ``ERROR.start_refused`` set and nothing
+else changed, when N is not a multiple of 2L between 2L and 4096, TOKENS is
+zero or not a multiple of 4, OUTLIERS is above 8, the block is not in state
+TABLES, or ``BANK`` names the bank whose exponents are still being streamed.
+An end outside a running layer sets ``ERROR.command_refused``. A write of 1
+to both bits of ``COMMAND`` counts as a start only.
+
+Layer sequence
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - entered by
+     - what happens
+   * - TABLES
+     - reset, or the end of a write-back
+     - ``west_tbl_ready`` is high; table words are written
+   * - RUNNING
+     - start
+     - the outlier list is read and sent to the slices, activations and
+       partial sums flow, results leave south
+   * - END_PENDING
+     - end, while groups of the layer are still being drained
+     - as RUNNING; no new credits once the layer's beats are granted
+   * - WRITEBACK
+     - end with all groups drained
+     - exponents are computed for channels 0 to N - 1 and written into the
+       column words; the exponent stream starts
+
+The exponent of channel c is computed from the entry of channel c in bank
+``BANK`` of the finished layer, and is zero for a channel that the layer's
+outlier list names. The write-back finishes before ``west_tbl_ready`` rises,
+so a table load can never meet it in a column word.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - table word against the exponent write-back
+     - cannot meet: ``west_tbl_ready`` is low from start until the write-back
+       ends
+   * - table word in the cycle of a start
+     - a word taken in the cycle in which start takes effect is written before
+       the list read of that start
+   * - outlier list read against a list write
+     - cannot meet: lists are written only in TABLES and read only after start
+   * - start against a bank still being streamed
+     - refused, ``ERROR.start_refused``; the stream goes on
+   * - start with the other bank while streaming
+     - accepted; the stream and the new layer's tracking share the statistics
+       SRAMs, tracking first, and both complete
+   * - ``STAT_DATA`` read against tracking or the exponent unit
+     - the read waits for a free SRAM cycle; it returns the entry from before
+       or after an update in flight (order free), never a mix
+   * - configuration write during a layer
+     - takes effect at the next start
+   * - ``ERROR`` write of 1 in the cycle an error is raised
+     - the new error stays set
+   * - beat in the first cycle after ``rst_n`` rises
+     - no credit is held after reset, so a compliant array sends none; a
+       beat sent anyway is dropped and sets no error
+   * - register request in the first ``reg_clk`` cycle after ``reg_rst_n``
+     - served normally
+   * - register request while the core is in reset
+     - waits with no acknowledge until the core leaves reset, then is served
+
+Resets
+------
+
+Both resets are active low and are taken through a two-flop synchronizer in
+their own domain. ``rst_n`` is then distributed through two more register
+stages (top and slice), so the core is in reset from the third to the fifth
+rising edge of ``clk`` after ``rst_n`` falls, until the same number of edges
+after it rises. Each reset must be held low for at least 8 cycles of its own
+clock. That covers the synchronizer, the distribution and the clock gates,
+which pass the clock while their domain is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - layer state to TABLES, configuration and error registers to zero,
+       credits, activations, staging contents and all pending results
+       dropped; the SRAM contents are kept but the layer must be configured
+       and its tables loaded again; the array must reset its credit count
+       with the block
+   * - ``reg_rst_n`` alone
+     - the register side returns to idle; a request in flight is not
+       acknowledged and must be repeated; core registers are kept
+   * - both
+     - both of the above
+
+Register transfer and resets, by phase (REQ: the register side has raised
+its request level; ACK: the core has done the access and raised its
+acknowledge level):
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - ``rst_n`` alone
+     - ``reg_rst_n`` alone
+   * - idle
+     - no effect on the register side
+     - no effect on the core
+   * - REQ raised, not yet seen by the core
+     - the request waits until the core is out of reset, then the access is
+       made and acknowledged
+     - the register side forgets the request; if ``reg_req`` is still high
+       after the reset, the access is made once and acknowledged
+   * - core has done the access, ACK not yet seen
+     - the core leaves reset idle, sees the request still up and makes the
+       access again: a read returns the value after reset, a write is
+       applied again; one ``reg_ack`` follows
+     - the core's acknowledge falls once it sees no request; if ``reg_req``
+       is still high after the reset, the access is made a second time and
+       acknowledged once
+   * - ACK seen, ``reg_ack`` given
+     - no effect on the finished transfer
+     - no effect on the finished transfer
+
+In every case a reset never produces a ``reg_ack`` without a request, and a
+side leaves reset idle and starts its next handshake only when it sees the
+other side idle.
+
+Slice interface
+---------------
+
+``epi_slice`` has ``clk``, ``rst_n`` (synchronized and distributed by the
+top), ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, and the ports below.
+Every output is driven from a register, and every input from the top comes
+from a top register with the same depth for every slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``north_psum_valid``
+     - in
+     - 1
+     - beat valid, buffered from the top port
+   * - ``north_psum_data``
+     - in
+     - 32 x LANES
+     - the slice's part of the beat
+   * - ``lyr_start``
+     - in
+     - 1
+     - one-cycle pulse; the ``cfg_*`` inputs hold from it to the next
+   * - ``cfg_blocks``
+     - in
+     - 9
+     - column blocks per group, N/L
+   * - ``cfg_ocount``
+     - in
+     - 4
+     - input outlier count
+   * - ``cfg_olist_valid``
+     - in
+     - 8
+     - list position p holds a channel
+   * - ``cfg_olist_index``
+     - in
+     - 96
+     - channel of position p in bits [12p+11:12p]
+   * - ``tbl_valid``
+     - in
+     - 1
+     - a table word for this slice
+   * - ``tbl_weight``
+     - in
+     - 1
+     - 1: outlier weights of lane ``tbl_lane``; 0: column words of all lanes
+   * - ``tbl_lane``
+     - in
+     - 2
+     - lane within the slice
+   * - ``tbl_index``
+     - in
+     - 8
+     - block m
+   * - ``tbl_data``
+     - in
+     - 128
+     - table word, laid out as at the top
+   * - ``oact_valid``
+     - in
+     - 1
+     - activation beat
+   * - ``oact_beat``
+     - in
+     - 3
+     - 0 to 3: token's activations, 4: input scales
+   * - ``oact_data``
+     - in
+     - 128
+     - activation beat
+   * - ``rcp_valid``
+     - in
+     - 1
+     - reciprocals of the oldest group not yet given them
+   * - ``rcp_data``
+     - in
+     - 64
+     - BF16 reciprocal of token t in bits [16t+15:16t]
+   * - ``wb_valid``
+     - in
+     - 1
+     - exponent write-back beat; at least 3 idle cycles between beats
+   * - ``wb_index``
+     - in
+     - 8
+     - block m
+   * - ``wb_exp``
+     - in
+     - 8 x LANES
+     - exponent for lane i in bits [8i+7:8i]
+   * - ``tmax_valid``
+     - out
+     - 1
+     - partial token maxima of a group
+   * - ``tmax_data``
+     - out
+     - 60
+     - magnitude (15 bits) of token t in bits [15t+14:15t]
+   * - ``cmax_valid``
+     - out
+     - 1
+     - column maxima of a block over the group's four tokens
+   * - ``cmax_index``
+     - out
+     - 8
+     - block m
+   * - ``cmax_data``
+     - out
+     - 15 x LANES
+     - magnitude for lane i in bits [15i+14:15i]
+   * - ``res_valid``
+     - out
+     - 1
+     - result beat
+   * - ``res_token``
+     - out
+     - 2
+     - token of the beat
+   * - ``res_last``
+     - out
+     - 1
+     - last result beat of its group
+   * - ``res_data``
+     - out
+     - 8 x LANES
+     - INT8 result for lane i in bits [8i+7:8i]
+   * - ``olo_valid``
+     - out
+     - LANES
+     - lane i's value belongs to a listed outlier channel
+   * - ``olo_pos``
+     - out
+     - 3 x LANES
+     - its list position
+   * - ``olo_data``
+     - out
+     - 16 x LANES
+     - its BF16 value
+   * - ``err_overrun``
+     - out
+     - 1
+     - one-cycle pulse: a staging write met a word not yet drained
+
+The four slices run in lockstep: they see the same ``north_psum_valid``,
+``lyr_start``, ``oact_*``, ``rcp_*`` and ``wb_*`` in the same cycles, so
+their outputs change in the same cycles too.

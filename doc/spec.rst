@@ -1,0 +1,375 @@
+Foyaite-EPI specification
+=========================
+
+Foyaite-EPI is the GEMM epilogue of one matrix core of an inference
+accelerator. The core is a 128x128 INT8 output-stationary array that runs
+W8A8 layers with per-channel smoothing and up to eight BF16 outlier channels
+per layer. The epilogue takes the array's INT32 partial sums, dequantizes
+them, adds the outlier side term and rounds to BF16 into staging. Once a
+group of four tokens is complete it applies the next layer's smoothing
+exponents, finds each token's absolute maximum across the block, and writes
+INT8 results with a per-token scale to the activation buffer. Outlier
+channels of the next layer leave in BF16. The block also tracks per-channel
+maxima over the layer's tokens and turns them into the next smoothing
+exponents at the layer boundary.
+
+The ports, registers, table formats and the outcome of every request that
+can meet another are in the interface note (``doc/interface.rst``). This
+document gives the function, the arithmetic bit for bit, the pipeline and
+the physical plan.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - core clock ``clk``
+     - 870 ps (1.15 GHz) at SS, 0.63 V, 100 C, 5% OCV; hold also at FF
+   * - clock uncertainty
+     - 25 ps setup, 8 ps hold
+   * - register clock ``reg_clk``
+     - 5 ns, asynchronous to ``clk``
+   * - scan shift
+     - 10 ns on both clocks, ``scan_en`` = 1
+   * - throughput
+     - 16 partial sums in and 16 INT8 results out per cycle, sustained
+   * - port to staging write
+     - at most 15 cycles for every beat
+   * - token-scale loop
+     - at most 7 cycles, slice register to slice register
+   * - input delay
+     - 350 ps north, 475 ps west, 2.0 ns register port
+   * - output delay
+     - 435 ps, 2.0 ns register port
+   * - SLVT share
+     - at most 32% of instances at each level
+   * - static IR drop
+     - 3% per rail: 0.5% in the slice, 2.5% at the top
+   * - slice utilization
+     - 62%
+   * - channel between slices
+     - at most 10 um
+
+Organization
+------------
+
+The block has two levels. ``epi_slice`` is hardened once and placed four
+times as ``u_slice0`` to ``u_slice3`` from west to east. Each slice has
+``LANES`` lanes (4, range 2 to 4), so the block has L = 4 x LANES lanes. The
+top level ``epi_top`` holds the units that see the whole block:
+
+* the north strip, with the credit logic and the buffered beat valid;
+* the west logic, which decodes table words and forwards activations;
+* the token-scale unit, with the cross-slice maximum and the reciprocal and
+  scale tables;
+* the channel statistics, four 256x256 SRAMs;
+* the exponent unit, with the write-back into the slices and the exponent
+  stream;
+* the outlier lists, two 128x64 SRAMs;
+* the south port, with the outlier collection;
+* the register block, its ``reg_clk`` side, and the reset synchronizers.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - per slice
+     - top
+     - total
+   * - outlier weights
+     - fakeram_256x128
+     - 4
+     -
+     - 16
+   * - column words
+     - fakeram7_256x32
+     - 4
+     -
+     - 16
+   * - staging
+     - fakeram_256x128
+     - 4
+     -
+     - 16
+   * - channel statistics
+     - fakeram7_256x256
+     -
+     - 4
+     - 4
+   * - outlier lists
+     - fakeram7_128x64
+     -
+     - 2
+     - 2
+
+Each memory sits behind a wrapper (``epi_sram_256x128``, ``epi_sram_256x32``,
+``epi_sram_256x256``, ``epi_sram_128x64``). The wrapper drives chip enable only
+for an access, gives zero read data in the cycle after a write or an idle
+cycle (the macro's output is unknown then). A write takes the port before a
+read in the same cycle, and that read returns zero.
+
+Data order
+----------
+
+The array drains in groups of four tokens. Within a group it sends column
+block b = 0 .. N/L - 1, and for each block the four tokens in turn, so one
+beat is one token and L consecutive columns. Lane j owns columns j, j + L,
+j + 2L and so on, which gives 256 columns a lane and a layer width N of at
+most 4096, in steps of 2L (32).
+
+A lane's column stays for four beats. A staging word (128 bits, eight BF16)
+holds two column blocks of all four tokens, value (block b, token t) in bits
+[16(4(b mod 2) + t) + 15 : 16(4(b mod 2) + t)] of word b/2. A lane fills
+one word every eight beats. A four-token buffer is 128 words, and the two
+buffers fill the 256x128 staging SRAM: group g uses buffer g mod 2.
+
+Arithmetic
+----------
+
+This section is the reference for the Python model, which follows it bit for
+bit.
+
+BF16
+~~~~
+
+A BF16 value has a sign s, a biased exponent E (8 bits) and a fraction F
+(7 bits). E = 0 is zero, whatever F holds: subnormal inputs are zero. E = 255
+with F = 0 is infinity, and with F other than 0 it is NaN. Otherwise the
+significand is M = 128 + F and the value is (-1)^s x M x 2^(E - 134). The
+block produces only one NaN, 0x7FC0, and never produces infinity or a
+negative zero. The magnitude code of a value is its low 15 bits; for values
+that are not NaN, magnitudes compare as unsigned integers.
+
+Lane value
+~~~~~~~~~~
+
+For a beat of token t and column c, the lane computes one BF16 value v from
+
+* the partial sum p (INT32),
+* the column word of c: factor d (BF16), exponent e_c (signed 8 bits) and
+  the exclude flag,
+* the token's input scale a (BF16) and outlier activations x_0 to x_7,
+* the column's outlier weights w_0 to w_7, and
+* the input outlier count K (``OUTLIERS``, sampled at start).
+
+1. If the column is excluded, v = 0.
+2. If any of d, a, and x_k, w_k for k < K is infinity or NaN, v = NaN.
+3. Side terms, for k < K. If x_k or w_k is zero, the term is zero. Otherwise
+   its sign is s_x XOR s_w, its significand S_k = M_x x M_w (16 bits) and its
+   exponent E_k = (E_x - 127) + (E_w - 127). Its value is S_k x 2^(E_k - 14).
+   Terms k >= K are zero.
+4. Main term. If p, d or a is zero, the term is zero. Otherwise its sign is
+   the sign of p XOR s_d XOR s_a. Let P = abs(p) (32 bits; abs(-2^31) =
+   2^31), and n the position of its leading one. P is shifted left by
+   31 - n, Q is the top 16 bits of the result, and q is the OR of its low
+   16 bits. With G = M_d x M_a (16 bits), the significand is H = Q x G
+   (32 bits), the exponent E_m = n + (E_d - 127) + (E_a - 127), and the
+   value is H x 2^(E_m - 29), cut by q.
+5. Alignment. E_max is the largest exponent of the nonzero terms. If all
+   terms are zero, v = 0. Each term is aligned to a window of 26 fraction
+   bits below 2^E_max, with r = E_max - E_i:
+
+   * side term: A = floor(S x 2^12 / 2^r);
+   * main term: A = floor(H / 2^(3 + r)).
+
+   The sticky rule: if any bit was lost by the floor, or for the main term if
+   q = 1, the least significant bit of A is set to 1. A shift that loses
+   every bit of the significand therefore gives A = 1.
+6. Sum. Z is the sum of the aligned terms, each negated if its sign is 1,
+   as an exact integer (33 bits two's complement suffice).
+7. Rounding. If Z = 0, v = 0. Otherwise v has the sign of Z. With
+   A = abs(Z) and h the position of its leading one, the significand is
+   bits [h : h - 7] of A, rounded to nearest, ties to even, on bit h - 8 and
+   the OR of the bits below it (for h < 8 there is nothing to round). A
+   carry out of rounding gives significand 128 and h + 1. The biased
+   exponent is E_max - 26 + h + 127. At 255 or more the value saturates to
+   the largest finite magnitude (0x7F7F with the sign); at 0 or less it is
+   zero.
+
+Smoothing
+~~~~~~~~~
+
+Stage 6 applies the column's exponent: v_s = v x 2^(-e_c). For a zero or
+NaN v, v_s = v. Otherwise the biased exponent becomes E - e_c, saturating to
+the largest finite magnitude at 255 or more and flushing to zero at 0 or
+less.
+
+Maxima
+~~~~~~
+
+The column maximum of column c over a group is the largest magnitude code of
+v (before smoothing) over the group's four tokens, with NaN and excluded
+columns counting as zero. The top keeps, for each channel c of the layer's
+bank, the largest column maximum of the layer's groups. The first group of a
+layer replaces the stored value instead of comparing with it.
+
+The token maximum A of a token is the largest magnitude code of v_s over
+columns 0 to N - 1, leaving out NaN, excluded columns and the channels of
+the layer's outlier list.
+
+Reciprocal, scale and quantization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If A = 0, the reciprocal r and the scale s are zero. Otherwise, with E_A and
+F_A the exponent and fraction of A:
+
+* r = 127 / A rounded to BF16, nearest even. It is made from a 128-entry
+  table on F_A, holding 127 / (1 + F_A/128) rounded to BF16, whose exponent
+  is then lowered by E_A - 127. A biased exponent of 255 or more saturates
+  to 0x7F7F.
+* s = A / 127 rounded to BF16, nearest even, from a second table on F_A
+  holding (1 + F_A/128) / 127, whose exponent is raised by E_A - 127. A
+  biased exponent of 0 or less gives s = 0.
+
+The INT8 result of value v_s in token t is q = 0 for a listed outlier
+channel, an excluded column, NaN, zero, or r = 0. Otherwise it is the exact
+product v_s x r rounded to the nearest integer, ties to even, clamped to -127
+to 127. ``south_scale`` carries s with every result beat of the token.
+
+Smoothing exponents
+~~~~~~~~~~~~~~~~~~~
+
+The block approximates log2 of a positive BF16 y with exponent E and fraction
+F by the piecewise-linear code L(y) = 128 (E - 127) + F, in units of 1/128.
+For channel c, with X the tracked activation maximum and W the loaded weight
+maximum (its sign ignored) and alpha the ``ALPHA`` register (0 to 256):
+
+* e = 0 if c is in the layer's outlier list, if X or W is zero, or if W has
+  exponent 255;
+* otherwise D = alpha L(X) - (256 - alpha) L(W), and
+  e = floor((D + 2^14) / 2^15), clamped to -127 to 127.
+
+So e is round(alpha' log2 X - (1 - alpha') log2 W) with alpha' = alpha/256,
+halves rounded up.
+
+Lane pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - ahead
+     - column word and outlier weights of the next block read and
+       registered; the beat's token activations and input scale registered
+       beside the lane together with the port register
+   * - port register
+     - partial sum and valid
+   * - 1
+     - sign and magnitude, leading-one position and normalization of the
+       partial sum; the eight 8x8 significand products and their exponents;
+       factor times input scale
+   * - 2
+     - main product; the largest of the nine exponents
+   * - 3
+     - alignment of the nine terms with the sticky rule
+   * - 4, 5
+     - carry-save sum of nine terms, carry-propagate add, leading-one count
+   * - 6
+     - normalize, round, smoothing, token and column maxima
+   * - write
+     - the word's eighth value goes from stage 6 into the staging write with
+       the seven held in the gather register
+
+A beat taken into the port register at edge k is in stage 6 after edge
+k + 6. The staging write of a complete word is presented in the cycle after
+its eighth value leaves stage 6, so the first beat of a word is written at
+edge k + 14 when the word's beats come without gaps. When valid has gaps
+inside a word, the partial word is written at edge k + 15 of its first beat
+and written again once complete; the positions not yet filled hold zero. A
+lane therefore writes at most twice and reads once for the drain in eight
+cycles, which the single port serves, with writes first.
+
+Credits
+-------
+
+The credit logic sits in the north strip beside the output register of
+``north_credit``. After reset the credit count is zero. At start the layer's
+beat count is known from ``COLUMNS`` and ``TOKENS``. The logic grants one
+credit a cycle while the credits granted stay within the bounds of the
+interface note: accepted beats plus 15, the beats of groups whose
+activations are in the slices, and the layer's beats. Since the epilogue
+never stalls a beat, a credit is a reserved place, returned as the beat is
+taken; the loop through the array is about four cycles, well inside 15.
+
+Token scale loop
+----------------
+
+When a group's last beat leaves stage 6, each slice registers the maxima of
+its lanes for the four tokens (slice register 0). The top registers them
+beside each slice (1), takes the four-way maximum (2), looks up and forms
+the reciprocal and scale (3 to 5) and sends the reciprocal back from its
+output register (6); the slice registers it (7 at the most). Each slice holds
+reciprocals for two groups, so group g + 1's values can arrive while group g
+still drains. The drain of a group starts when its reciprocals are in and
+the previous group's drain has been issued.
+
+Drain
+-----
+
+The drain reads the buffer's words in write order, two words ahead, and
+sends one INT8 per lane per cycle in the north order. A new group may fill a
+buffer that is still draining: with the fixed loop, the write of word k of
+group g + 2 trails the drain's read of word k of group g by at least N/4 - 8
+cycles, so the fill never overtakes the drain. The slice still compares the
+two and raises ``err_overrun`` if a write reaches a word that has not been
+read.
+
+Layer sequence
+--------------
+
+A layer runs as configure, table load, start, traffic, end and exponent
+update. Tables are taken only between the end of the exponent write-back and
+start. At start the top reads the layer's outlier list and sends it with the
+layer's configuration to the slices. At end, once every group is drained,
+the exponent unit reads bank ``BANK``, computes the exponents of channels 0 to
+N - 1, writes them into the slices' column words (read-modify-write, one
+block every four cycles) and streams them west. Exponents computed at the end
+of a pass apply from that layer's next pass: the loader folds them into the
+next weights and returns them in the column words at the next table load, so
+the slices and the weights always use the same exponents. Start is refused
+while the bank that the new layer would track into is still being streamed.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the middle of the south edge. The top's tree drives the
+four slice clock pins and its own registers, and balances the top's
+interface registers to the slices' insertion delay. ``reg_clk`` enters on the
+east edge and clocks only the register port's own side.
+
+The register port crosses with a four-phase level handshake. The request
+level goes into ``clk`` through a two-flop synchronizer and the acknowledge
+level back into ``reg_clk`` the same way. Address and data are held in the
+``reg_clk`` domain while the request is up, and read data is held in the
+``clk`` domain until the acknowledge is seen. These holding registers have no
+reset and load only at their step of the handshake. The core clears its
+acknowledge level only once it sees the request low. After either reset, a
+side starts a new transfer only when it sees the other side idle.
+
+Each reset input goes through a two-flop synchronizer in its own domain and
+then a registered distribution, with one stage beside each slice. Every flop
+resets synchronously. Each functional clock gate takes its domain's
+synchronized reset into its enable, so that flops behind it see the reset.
+The minimum length of each reset is 8 cycles of its clock (interface note).
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. Eight core chains each run through a top segment
+and then slices 0 to 3; each slice has eight chains on its south edge. Chain
+8 holds the ``reg_clk`` flops alone, so no chain mixes clocks, and no chain
+ends on a synchronizer's first stage.
+
+Clock gates are integrated clock gates behind ``epi_clock_gate``, with the test
+enable on ``scan_en``. They gate the lane stages when no beat is in them, the
+gather registers, the table and configuration registers, the statistics and
+exponent units and the register block.
