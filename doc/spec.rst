@@ -229,7 +229,8 @@ F_A the exponent and fraction of A:
   biased exponent of 0 or less gives s = 0.
 
 The INT8 result of value v_s in token t is q = 0 for a listed outlier
-channel, an excluded column, NaN, zero, or r = 0. Otherwise it is the exact
+channel, an excluded column, NaN, zero, or r = 0. The value of a listed
+channel leaves on the outlier port as v_s. Otherwise it is the exact
 product v_s x r rounded to the nearest integer, ties to even, clamped to -127
 to 127. ``south_scale`` carries s with every result beat of the token.
 
@@ -247,7 +248,15 @@ maximum (its sign ignored) and alpha the ``ALPHA`` register (0 to 256):
   e = floor((D + 2^14) / 2^15), clamped to -127 to 127.
 
 So e is round(alpha' log2 X - (1 - alpha') log2 W) with alpha' = alpha/256,
-halves rounded up.
+halves rounded up. An ``ALPHA`` value above 256 is used as written. The
+exponent field of a loaded column word is used over its whole range, -128
+included.
+
+The lane value is not always the correctly rounded sum of its exact terms:
+the partial sum is cut to 16 bits, and the sticky bits of several inexact
+terms can hide each other. In random beats about one value in 1,500 differs
+from exact rounding by one unit in the last place, so every check compares
+against these steps and never against exact arithmetic.
 
 Lane pipeline
 -------------

@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone,
+looking for faults in ordinary operation, at limits, errors and mode
+changes, and against the budgets. Each finding below was worked as a
+concrete case, the plan was changed, and the last column names the test or
+run that covers it. Severity is critical where the block would give wrong
+results or lose data, and major where a target would be missed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - critical
+     - A credit returned at the staging write gives a loop of 17 to 18
+       cycles against 15 credits, so the array sends 0.73 to 0.89 beats a
+       cycle. Lanes that stall on a late activation beat drop beats already
+       sent on credit, and gaps in valid push a word's first beat past 15
+       cycles.
+     - No stall after the port register. A credit is a reserved place,
+       returned as a beat is taken (loop about 4 cycles), and held back until
+       beat n + 15 has its activations and lies in the layer. At most six
+       stages after the port register, the eighth value written straight
+       from stage 6 (beat 0 at 14 cycles). A partial word is written by its
+       first beat's 15th cycle and again when complete.
+     - Bench runs ``test=workload``, ``test=n256`` and ``test=n32``
+       (sustained) and ``test=gaps`` (random gaps in valid, late activation
+       beats); latency test ``tests/latency`` on every beat.
+   * - R2
+     - major
+     - The outlier-weight SRAM (218 ps typical, 240 ps derated) drives the
+       stage-1 multipliers, and the token's 4:1 activation select comes from
+       rows 200 um away: about 967 ps against 870.
+     - Column word and outlier weights read two beats ahead and registered;
+       activations and input scales registered beside each lane.
+     - Placed timing of the slice at SS (runs/).
+   * - R3
+     - major
+     - Slices plus band fill a 662 x 331 um die exactly, leaving no room for
+       the north strip, and the scan pins of slices 0 and 3 face the die
+       edge.
+     - Outline derived from its parts, 666 x 336 um with a 5 um strip and
+       2 um edge margins; slice scan pins on the south edge, stitched in the
+       band.
+     - Floorplan check ``scripts/check_floorplan.py`` in CI (outline, strip,
+       channels, pin sides).
+   * - R4
+     - major
+     - At N = 32 a group's results follow the previous group's with no gap,
+       so group g + 1's reciprocal can overwrite group g's while g still
+       drains.
+     - Full rate for N from 32 to 4096; reciprocals double-buffered in each
+       slice; the overrun flag is checked never to rise.
+     - Goals on the minimum throughput over the sustained runs at N = 4096,
+       256 and 32; ``ERROR.overrun`` read at the end of every run.
+   * - R5
+     - major
+     - At about 2 W/mm2 one feed point a bump gives about 3.4% drop, a wide M7
+       strap covers reserved tracks, and M6 and M8 both run horizontally, so
+       stubs join nothing unless aligned.
+     - Drop split 0.5% slice and 2.5% top; bumps at 50 um or less per rail
+       with feed points over each pad; M8 straps over the slice M6 pin
+       straps, joined by V6 and V7 stacks on free M7 tracks.
+     - ``signoff`` ir at both levels with the stated sources; floorplan
+       check that the reserved M7 tracks are empty.
+   * - R6
+     - major
+     - A core reset after the core has raised its acknowledge but before the
+       register side sees it clears the read data, so ``reg_ack`` carries 0.
+     - Handshake data registers have no reset; the core clears its
+       acknowledge only after seeing the request low; no read side effects;
+       the outcome of a reset in each phase is specified.
+     - Bench run ``test=reset_transfer`` (``rst_n`` and ``reg_rst_n`` in
+       each cycle of a register transfer).
+   * - R7
+     - major
+     - A synchronous reset never reaches flops behind a functional clock
+       gate whose enable is low or unknown, so outputs stay unknown after
+       reset.
+     - Each functional clock gate takes its domain's synchronized reset into
+       its enable; the minimum reset length counts it.
+     - Four-state reset simulation ``tests/xprop``; gate-level bench runs
+       from random starts.
+   * - R8
+     - critical
+     - After reset the array, holding 15 credits, sends beats while the
+       slices are still in reset or before start, and the column counters
+       lose step for the whole layer.
+     - The array's credit count resets to zero; the 15 initial credits are
+       granted after reset and start; credits stop at the layer's last beat.
+     - Bench run ``test=resets`` (a beat offered in the first cycle after
+       each reset) and ``test=layers`` (no beat lost or taken early).
+   * - R9
+     - critical
+     - The exponent write-back and the next layer's table load hit the same
+       column words in the same window, so one of them is lost; a slow
+       exponent stream reads a bank that a same-parity layer already tracks
+       into.
+     - Exponents of a pass apply from the layer's next pass. The write-back
+       finishes before table loads are taken; start is refused while its
+       bank is still streaming.
+     - Bench run ``test=layers`` (back-to-back table loads, stalled
+       ``west_sexp_ready``, refused start), checked against the model.
+   * - R10
+     - major
+     - No input carries the token's input scale, so the side term is mixed
+       with unscaled main terms (1000 x 0.01 + 0.5 gives 10.5 where 1.5 is
+       right).
+     - The activation stream carries a fifth beat a group with the four
+       tokens' BF16 input scales, multiplied into the column factor in
+       stage 1.
+     - Model tests ``tests/test_arith.py``; every bench run uses distinct
+       token input scales.
