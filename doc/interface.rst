@@ -143,6 +143,9 @@ dropped.
      - bits [16p+15:16p] are the channel of position p; bit 15 set marks an
        empty position
 
+With fewer than four lanes a slice, the 256-word column memories limit N to
+256 x L (2048 for two lanes).
+
 A column word holds the BF16 dequantization factor in bits [15:0], the signed
 smoothing exponent in bits [23:16] and the exclude flag in bit 24. Bits
 [31:25] are kept and have no function.
@@ -197,7 +200,9 @@ Result beats repeat the north order exactly: one beat per accepted partial
 sum beat, token and columns as in that beat. A listed outlier channel gives
 an INT8 result of zero. After the last result beat of a group, and before the
 first outlier beat of the next group, the block sends four outlier beats for
-tokens 0 to 3 of the group, if the list has at least one channel. The
+tokens 0 to 3 of the group, if the list has at least one channel. The two
+south outputs are independent, so these beats may overlap the next group's
+result beats. A listed channel at or beyond N gives zero in its position. The
 activation buffer takes every beat, so there is no ready.
 
 East (register port)

@@ -1,0 +1,279 @@
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+
+from model.epi_arith import from_float as bf  # noqa: E402
+from model.epi_model import EpilogueModel, LayerConfig, pack  # noqa: E402
+
+ONE = 0x3F80
+EMPTY = 0x8000
+NAN = 0x7FC0
+
+
+# TABLE HELPERS
+
+def column_word(factor=ONE, exponent=0, exclude=False):
+    return factor | ((exponent & 0xFF) << 16) | (int(exclude) << 24)
+
+
+def load_columns(model, words):
+    lanes = model.lanes
+    for block in range(len(words) // model.total_lanes):
+        for slice_index in range(4):
+            first = model.total_lanes * block + lanes * slice_index
+            model.load_table((slice_index << 8) | block, pack(words[first:first + lanes], 32))
+
+
+def load_weights(model, weights):
+    for column, row in enumerate(weights):
+        block, lane = divmod(column, model.total_lanes)
+        model.load_table(0x1000 | (lane << 8) | block, pack(row, 16))
+
+
+def load_list(model, index, channels):
+    entries = list(channels) + [EMPTY] * (8 - len(channels))
+    model.load_table(0x3000 | index, pack(entries, 16))
+
+
+def load_weight_maxima(model, bank, maxima):
+    for word in range(len(maxima) // 8):
+        model.load_table(0x2000 | (bank << 9) | word, pack(maxima[8 * word:8 * word + 8], 16))
+
+
+def expected_beats(codes, scales, columns, lanes=16):
+    beats = []
+    for block in range(columns // lanes):
+        for token in range(4):
+            beats.append((pack(codes[token][lanes * block:lanes * (block + 1)], 8), scales[token]))
+    return beats
+
+
+def plain_model(columns=32, words=None):
+    model = EpilogueModel()
+    load_columns(model, words or [column_word()] * columns)
+    load_list(model, 0, [])
+    return model
+
+
+# PLAIN LAYER
+
+def test_unit_factors_give_partial_sums():
+    # column 31 holds +-127, so every token maximum is 127, r = 1.0 and s = 1.0
+    model = plain_model()
+    psums = [[c + t - 10 for c in range(31)] + [127 if t % 2 == 0 else -127] for t in range(4)]
+    config = {"N": 32, "tokens": 4, "ocount": 0, "layer": 0, "bank": 0, "alpha": 0}
+    result = model.run_layer(config, [[0] * 8] * 4, [ONE] * 4, psums)
+
+    assert result.results == expected_beats(psums, [ONE] * 4, 32)
+    assert result.outliers == []
+    assert result.exponents == [0] * 32
+    assert result.exponent_beats == [0, 0]
+
+    # column maxima over the four tokens, before smoothing
+    assert model.read_stat(0, 0) >> 16 == bf(10.0)
+    assert model.read_stat(0, 20) >> 16 == bf(13.0)
+    assert model.read_stat(0, 31) >> 16 == bf(127.0)
+
+
+def test_result_lanes_follow_north_order():
+    model = plain_model()
+    psums = [[c + 1 for c in range(31)] + [127] for _ in range(4)]
+    result = model.run_layer(LayerConfig(columns=32, tokens=4), [[0] * 8] * 4, [ONE] * 4, psums)
+
+    assert len(result.results) == 8
+    second_block_token_two = result.results[6][0]
+    assert second_block_token_two & 0xFF == 17        # column 16 in lane 0
+    assert (second_block_token_two >> 120) & 0xFF == 127
+
+
+# SIDE TERM AND INPUT SCALES
+
+def test_side_term_and_input_scales():
+    # v = 0.5 x a_t x p + 3.0 x 1.0, with a = 2.0 for token 0 and 4.0 for the others
+    model = plain_model(words=[column_word(factor=bf(0.5))] * 32)
+    load_weights(model, [[ONE] + [0] * 7] * 32)
+    scales = [bf(2.0), bf(4.0), bf(4.0), bf(4.0)]
+    activations = [[bf(3.0)] + [bf(1000.0)] * 7] * 4
+    psums = [[c for c in range(31)] + [124]] + [[c for c in range(31)] + [62]] * 3
+    result = model.run_layer(LayerConfig(columns=32, tokens=4, outliers=1), activations, scales, psums)
+
+    codes = [[c + 3 for c in range(31)] + [127]] + [[2 * c + 3 for c in range(31)] + [127]] * 3
+    assert result.results == expected_beats(codes, [ONE] * 4, 32)
+
+
+# SMOOTHING, EXCLUDE AND OUTLIER LIST
+
+def test_smoothing_exclude_and_listed_channels():
+    words = [column_word()] * 32
+    words[0] = column_word(exponent=1)
+    words[3] = column_word(exclude=True)
+    words[4] = column_word(factor=NAN)
+    model = plain_model(words=words)
+    load_list(model, 5, [31, EMPTY, 7, 4])
+
+    psums = [[c + t - 10 for c in range(30)] + [-127, 100] for t in range(4)]
+    result = model.run_layer(LayerConfig(columns=32, tokens=4, layer=5), [[0] * 8] * 4, [ONE] * 4, psums)
+
+    codes = [list(row) for row in psums]
+    for t in range(4):
+        codes[t][3] = 0                               # excluded
+        codes[t][4] = 0                               # NaN and listed
+        codes[t][7] = 0                               # listed
+        codes[t][31] = 0                              # listed
+    # column 0 is halved: -5, -4.5, -4, -3.5 round to -5, -4, -4, -4
+    codes[0][0], codes[1][0], codes[2][0], codes[3][0] = -5, -4, -4, -4
+    assert result.results == expected_beats(codes, [ONE] * 4, 32)
+
+    assert result.outliers == [pack([bf(100.0), 0, bf(float(t - 3)), NAN, 0, 0, 0, 0], 16) for t in range(4)]
+
+    # the column maximum is taken before smoothing, NaN and excluded count as zero
+    assert model.read_stat(0, 0) >> 16 == bf(10.0)
+    assert model.read_stat(0, 3) >> 16 == 0
+    assert model.read_stat(0, 4) >> 16 == 0
+    assert model.read_stat(0, 31) >> 16 == bf(100.0)
+
+
+def test_token_maximum_of_zero():
+    model = plain_model()
+    psums = [[0] * 32 for _ in range(4)]
+    result = model.run_layer(LayerConfig(columns=32, tokens=4), [[0] * 8] * 4, [ONE] * 4, psums)
+    assert result.results == [(0, 0)] * 8
+
+
+# EXPONENTS AND WRITE-BACK
+
+def test_exponents_and_next_pass():
+    model = plain_model()
+    load_list(model, 1, [5])
+    maxima = [ONE] * 32
+    maxima[1] = bf(4.0)
+    maxima[2] = bf(256.0)
+    maxima[3] = 0
+    load_weight_maxima(model, 1, maxima)
+    config = LayerConfig(columns=32, tokens=4, layer=1, bank=1, alpha=128)
+    psums = [[16] * 32 for _ in range(4)]
+
+    # X = 16: D = 128 x 512 - 128 x L(W) in units of 2^-15
+    first = model.run_layer(config, [[0] * 8] * 4, [ONE] * 4, psums)
+    expected = [2] * 32
+    expected[1] = 1                                   # D = 2^15
+    expected[2] = -2                                  # D = -2^16
+    expected[3] = 0                                   # W is zero
+    expected[5] = 0                                   # listed
+    assert first.exponents == expected
+    assert first.exponent_beats == [pack(expected[:16], 8), pack(expected[16:], 8)]
+    assert first.exponent_beats[0] & 0xFFFFFFFF == 0x00FE0102
+    assert model.column_words[2] == column_word(exponent=-2)
+    assert model.column_words[5] == column_word()
+
+    # r = 127/16 = 7.9375 and s = 16/127
+    assert first.results[0][1] == 0x3E01
+    assert first.results[0][0] & 0xFF == 127
+    assert first.outliers == [pack([bf(16.0)] + [0] * 7, 16)] * 4
+
+    # the next pass smooths with the new exponents: v_s = 4, 8, 64, 16 in columns 0 to 3
+    second = model.run_layer(config, [[0] * 8] * 4, [ONE] * 4, psums)
+    beat = second.results[0]
+    assert beat[1] == 0x3F01                          # s = 64/127
+    assert [(beat[0] >> (8 * lane)) & 0xFF for lane in range(6)] == [8, 16, 127, 32, 8, 0]
+
+
+def test_first_group_replaces():
+    model = plain_model()
+    config = LayerConfig(columns=32, tokens=8)
+    psums = [[50] * 32] * 4 + [[20] * 32] * 4
+    model.run_layer(config, [[0] * 8] * 8, [ONE] * 8, psums)
+    assert model.read_stat(0, 9) >> 16 == bf(50.0)
+
+    model.run_layer(LayerConfig(columns=32, tokens=4), [[0] * 8] * 4, [ONE] * 4, [[20] * 32] * 4)
+    assert model.read_stat(0, 9) >> 16 == bf(20.0)
+
+
+def test_width_leaves_other_channels():
+    model = plain_model(columns=64)
+    model.run_layer(LayerConfig(columns=64, tokens=4), [[0] * 8] * 4, [ONE] * 4, [[9] * 64] * 4)
+    model.run_layer(LayerConfig(columns=32, tokens=4), [[0] * 8] * 4, [ONE] * 4, [[3] * 32] * 4)
+    assert model.read_stat(0, 31) >> 16 == bf(3.0)
+    assert model.read_stat(0, 32) >> 16 == bf(9.0)
+
+
+# TABLE MAP
+
+def test_table_map_with_two_lanes():
+    model = EpilogueModel(lanes=2)
+    assert model.total_lanes == 8
+
+    # slice 3, block 5: columns 8 x 5 + 2 x 3 + i
+    model.load_table(0x0305, pack([0x11111111, 0x22222222, 0x33333333, 0x44444444], 32))
+    assert model.column_words[46] == 0x11111111
+    assert model.column_words[47] == 0x22222222
+    assert model.column_words[48] == 0
+
+    # lane 7, block 2: column 23
+    model.load_table(0x1702, pack(range(1, 9), 16))
+    assert model.outlier_weights[23] == list(range(1, 9))
+    model.load_table(0x1902, pack([7] * 8, 16))
+    assert all(row == [0] * 8 for row in model.outlier_weights[24:])
+
+
+def test_layer_with_two_lanes():
+    model = EpilogueModel(lanes=2)
+    load_columns(model, [column_word()] * 16)
+    load_list(model, 0, [])
+    psums = [[c - 4 for c in range(15)] + [127] for _ in range(4)]
+    result = model.run_layer(LayerConfig(columns=16, tokens=4), [[0] * 8] * 4, [ONE] * 4, psums)
+    assert result.results == expected_beats(psums, [ONE] * 4, 16, lanes=8)
+    assert result.results[4][0] >> 64 == 0
+    assert len(result.exponent_beats) == 1
+
+
+def test_weight_maxima_clear_activation_maxima():
+    model = plain_model()
+    model.run_layer(LayerConfig(columns=32, tokens=4, bank=1), [[0] * 8] * 4, [ONE] * 4, [[5] * 32] * 4)
+    assert model.read_stat(1, 25) == bf(5.0) << 16
+
+    model.load_table(0x2203, pack(range(0x100, 0x108), 16))
+    assert model.read_stat(1, 25) == 0x101
+    assert model.read_stat(1, 23) == bf(5.0) << 16
+
+
+def test_addresses_outside_the_map_are_dropped():
+    model = EpilogueModel()
+    before = (list(model.column_words), [list(row) for row in model.outlier_lists])
+    for address in (0x0400, 0x0FFF, 0x2400, 0x3080, 0x4000, 0xFFFF):
+        model.load_table(address, (1 << 128) - 1)
+    assert (model.column_words, model.outlier_lists) == before
+    assert model.weight_maxima == [[0] * 4096] * 2
+
+
+# STIMULUS
+
+def test_stimulus_order():
+    model = EpilogueModel()
+    psums = [[1000 * t + c for c in range(32)] for t in range(4)]
+    beats = model.north_beats(psums)
+    assert len(beats) == 8
+    assert beats[1] & 0xFFFFFFFF == 1000
+    assert beats[4] >> 480 == 16 + 15
+
+    beats = model.activation_beats([[t] * 8 for t in range(4)], [ONE, 0, 0, bf(2.0)])
+    assert beats[:4] == [pack([t] * 8, 16) for t in range(4)]
+    assert beats[4] == ONE | (bf(2.0) << 48)
+
+
+# REFUSED STARTS
+
+@pytest.mark.parametrize("config", [
+    LayerConfig(columns=48, tokens=4),
+    LayerConfig(columns=0, tokens=4),
+    LayerConfig(columns=4128, tokens=4),
+    LayerConfig(columns=32, tokens=6),
+    LayerConfig(columns=32, tokens=0),
+    LayerConfig(columns=32, tokens=4, outliers=9),
+])
+def test_refused_configurations(config):
+    with pytest.raises(ValueError):
+        EpilogueModel().check_config(config)
