@@ -324,7 +324,7 @@ the previous group's drain has been issued.
 Drain
 -----
 
-The drain reads the buffer's words in write order, two words ahead, and
+The drain reads the buffer's words in write order, one word ahead, and
 sends one INT8 per lane per cycle in the north order. A new group may fill a
 buffer that is still draining: with the fixed loop, the write of word k of
 group g + 2 trails the drain's read of word k of group g by at least N/4 - 8

@@ -1,0 +1,63 @@
+// Outlier activations and input scales of two groups of four tokens.
+module epi_slice_acts
+  import epi_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic oact_valid,
+  input  logic [2:0] oact_beat,
+  input  logic [127:0] oact_data,
+
+  input  logic beat_group,
+  input  logic [1:0] beat_token,
+
+  output logic [127:0] token_acts,
+  output logic [15:0] token_scale
+);
+
+  localparam int SLOTS = 2;
+  localparam int BEATS = TOKENS_PER_GROUP + 1;   // four tokens, then the scales
+
+  logic slot_q;
+  logic beat_clk [SLOTS][BEATS];
+  logic [127:0] acts_q [SLOTS][TOKENS_PER_GROUP];
+  logic [15:0] scale_q [SLOTS][TOKENS_PER_GROUP];
+
+  // WRITE SLOT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_q <= 1'b0;
+    end else if (oact_valid && oact_beat == 3'(TOKENS_PER_GROUP)) begin
+      slot_q <= ~slot_q;
+    end
+  end
+
+  // STORE
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    for (genvar beat = 0; beat < BEATS; beat++) begin : g_beat
+      epi_clock_gate u_gate (
+        .clk(clk),
+        .enable((oact_valid & (oact_beat == 3'(beat)) & (slot_q == 1'(slot))) | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(beat_clk[slot][beat])
+      );
+    end
+
+    for (genvar token = 0; token < TOKENS_PER_GROUP; token++) begin : g_token
+      always_ff @(posedge beat_clk[slot][token]) begin
+        acts_q[slot][token] <= oact_data;
+      end
+
+      always_ff @(posedge beat_clk[slot][TOKENS_PER_GROUP]) begin
+        scale_q[slot][token] <= oact_data[BF16_W*token +: BF16_W];
+      end
+    end
+  end
+
+  // TOKEN SELECT
+  assign token_acts = acts_q[beat_group][beat_token];
+  assign token_scale = scale_q[beat_group][beat_token];
+
+endmodule
