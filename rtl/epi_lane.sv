@@ -144,7 +144,8 @@ module epi_lane (
   logic        s2_main_sticky;
   logic [7:0]  s2_side_sign;
   logic [15:0] s2_side_product [8];
-  logic [9:0]  s2_key [9];
+  logic [8:0]  s2_side_key [8];
+  logic [9:0]  s2_main_key;
   logic [9:0]  s2_key_max;
   logic        s2_nan;
   logic        s2_exclude;
@@ -156,7 +157,8 @@ module epi_lane (
     s2_main_sticky <= s1_psum_sticky & ~s1_main_zero;
     s2_side_sign <= s1_side_sign;
     s2_side_product <= s1_side_product;
-    s2_key <= all_keys;
+    s2_side_key <= s1_side_key;
+    s2_main_key <= s1_main_key;
     s2_key_max <= key_max;
     s2_nan <= s1_nan;
     s2_exclude <= s1_exclude;
@@ -164,8 +166,9 @@ module epi_lane (
   end
 
   // STAGE 3: ALIGNMENT
-  // Each term becomes a 30-bit ones' complement word; the count of negative terms completes the negation.
-  logic [29:0] term [9];
+  // Each term becomes a ones' complement word; the count of negative terms completes the negation.
+  logic [28:0] side_term [8];
+  logic [29:0] main_term;
   logic [3:0]  negative_count;
 
   for (genvar position = 0; position < 8; position++) begin : g_align_side
@@ -175,12 +178,12 @@ module epi_lane (
       .WIDTH(28)
     ) u_align (
       .value({s2_side_product[position], 12'd0}),
-      .distance(s2_key_max - s2_key[position]),
+      .distance(s2_key_max - {1'b0, s2_side_key[position]}),
       .sticky_in(1'b0),
       .aligned(aligned)
     );
 
-    assign term[position] = {{2{s2_side_sign[position]}}, aligned ^ {28{s2_side_sign[position]}}};
+    assign side_term[position] = {s2_side_sign[position], aligned ^ {28{s2_side_sign[position]}}};
   end
 
   logic [28:0] main_aligned;
@@ -189,12 +192,12 @@ module epi_lane (
     .WIDTH(29)
   ) u_align_main (
     .value(s2_main_product[31:3]),
-    .distance(s2_key_max - s2_key[8]),
+    .distance(s2_key_max - s2_main_key),
     .sticky_in(s2_main_sticky | (|s2_main_product[2:0])),
     .aligned(main_aligned)
   );
 
-  assign term[8] = {s2_main_sign, main_aligned ^ {29{s2_main_sign}}};
+  assign main_term = {s2_main_sign, main_aligned ^ {29{s2_main_sign}}};
 
   always_comb begin
     negative_count = {3'd0, s2_main_sign};
@@ -203,7 +206,8 @@ module epi_lane (
     end
   end
 
-  logic [29:0] s3_term [9];
+  logic [28:0] s3_side_term [8];
+  logic [29:0] s3_main_term;
   logic [3:0]  s3_negative_count;
   logic [9:0]  s3_key_max;
   logic        s3_nan;
@@ -211,7 +215,8 @@ module epi_lane (
   logic [7:0]  s3_column_exp;
 
   always_ff @(posedge stage_clk[3]) begin
-    s3_term <= term;
+    s3_side_term <= side_term;
+    s3_main_term <= main_term;
     s3_negative_count <= negative_count;
     s3_key_max <= s2_key_max;
     s3_nan <= s2_nan;
@@ -223,9 +228,9 @@ module epi_lane (
   logic [32:0] total;
 
   always_comb begin
-    total = {29'd0, s3_negative_count};
-    for (int position = 0; position < 9; position++) begin
-      total = total + {{3{s3_term[position][29]}}, s3_term[position]};
+    total = {29'd0, s3_negative_count} + {{3{s3_main_term[29]}}, s3_main_term};
+    for (int position = 0; position < 8; position++) begin
+      total = total + {{4{s3_side_term[position][28]}}, s3_side_term[position]};
     end
   end
 
@@ -254,19 +259,19 @@ module epi_lane (
   logic        sum_negative;
   logic [31:0] sum_magnitude;
   logic [4:0]  sum_lead;
-  logic        sum_found;
-  logic [31:0] sum_normalized;
+  logic        sum_zero;
+  logic [30:0] sum_normalized;           // below the leading one
 
   assign sum_negative = s4_total[32];
+  assign sum_zero = (s4_total == 33'd0);
   assign sum_magnitude = sum_negative ? (~s4_total[31:0] + 32'd1) : s4_total[31:0];
 
   epi_lane_lead_one u_sum_lead (
     .value(sum_magnitude),
-    .position(sum_lead),
-    .found(sum_found)
+    .position(sum_lead)
   );
 
-  assign sum_normalized = sum_magnitude << (5'd31 - sum_lead);
+  assign sum_normalized = sum_magnitude[30:0] << (5'd31 - sum_lead);
 
   logic        s5_sign;
   logic        s5_zero;
@@ -281,7 +286,7 @@ module epi_lane (
 
   always_ff @(posedge stage_clk[5]) begin
     s5_sign <= sum_negative;
-    s5_zero <= ~sum_found;
+    s5_zero <= sum_zero;
     s5_fraction <= sum_normalized[30:24];
     s5_round_bit <= sum_normalized[23];
     s5_sticky <= |sum_normalized[22:0];

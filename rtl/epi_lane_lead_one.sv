@@ -1,8 +1,7 @@
 // Position of the most significant one of a 32-bit word.
 module epi_lane_lead_one (
   input  logic [31:0] value,
-  output logic [4:0]  position,
-  output logic        found
+  output logic [4:0]  position
 );
 
   // TREE
@@ -25,6 +24,5 @@ module epi_lane_lead_one (
   end
 
   assign position = node_position[1];
-  assign found = node_found[1];
 
 endmodule

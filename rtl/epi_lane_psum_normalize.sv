@@ -10,7 +10,6 @@ module epi_lane_psum_normalize (
 
   logic [31:0] magnitude;
   logic [31:0] normalized;
-  logic        found;
 
   // MAGNITUDE
   // The negation of -2^31 wraps to 2^31, which is the unsigned magnitude.
@@ -21,8 +20,7 @@ module epi_lane_psum_normalize (
   // LEADING ONE
   epi_lane_lead_one u_lead_one (
     .value(magnitude),
-    .position(lead),
-    .found(found)
+    .position(lead)
   );
 
   // NORMALIZE
