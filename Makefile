@@ -1,0 +1,109 @@
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+# build/ is normally a link into a cache folder; a fresh checkout gets a plain folder.
+ifeq ($(wildcard $(BUILD)/.),)
+$(shell if [ -L $(BUILD) ]; then mkdir -p "$$(readlink -f $(BUILD))"; else mkdir -p $(BUILD); fi)
+endif
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth synth-slice synth-top cells cells-layout dont-use clean-synth FORCE
+
+all: synth cells
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SLICE_MACROS := fakeram_256x128 fakeram7_256x32
+TOP_MACROS := fakeram7_256x256 fakeram7_128x64
+MACROS := $(SLICE_MACROS) $(TOP_MACROS)
+KIT_SS_LIBS := $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib*)
+KIT_FILES := $(KIT_SS_LIBS) $(MACROS:%=$(LIB_DIR)/%.lib) \
+	$(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*.lef) \
+	$(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+
+# Every stage depends on a stamp that changes only with the content of its inputs, so a
+# checkout that merely touches files redoes nothing.
+# $(call stamp,STAMP,FILES,TEXT)
+stamp = $(PYTHON) scripts/stamp.py --text "$(3)" $(1) $(2)
+
+# APPROVED CELL LIST
+CELLS := $(BUILD)/cells
+DONT_USE := $(CELLS)/dont_use.txt
+
+$(CELLS)/inputs.sha: FORCE
+	@$(call stamp,$@,scripts/yield_list.py $(KIT_SS_LIBS))
+
+$(DONT_USE): $(CELLS)/inputs.sha
+	$(PYTHON) scripts/yield_list.py --libs $(LIB_DIR) --out $@ --reasons $(CELLS)/dont_use_reasons.txt
+
+dont-use: $(DONT_USE)
+
+# SOURCES
+WRAPPERS := $(wildcard rtl/epi_sram_*.sv) rtl/epi_clock_gate.sv rtl/epi_sync2.sv
+SLICE_RTL := rtl/epi_pkg.sv $(sort $(wildcard rtl/epi_lane*.sv rtl/epi_slice*.sv)) $(WRAPPERS)
+TOP_RTL := rtl/epi_pkg.sv $(sort $(wildcard rtl/epi_top*.sv)) rtl/epi_slice.sv $(WRAPPERS)
+SYNTH_INPUTS := $(SYNTH_SCRIPT) tools/tools.mk $(DONT_USE) $(KIT_FILES)
+
+# SLICE SYNTHESIS
+SLICE_SYNTH := $(BUILD)/epi_slice/synth
+
+$(SLICE_SYNTH)/inputs.sha: $(DONT_USE) FORCE
+	@$(call stamp,$@,$(SYNTH_INPUTS) constraints/epi_slice.func.sdc $(SLICE_RTL),$(SYNTH_TOOL_VERSION))
+
+$(SLICE_SYNTH)/epi_slice.v: $(SLICE_SYNTH)/inputs.sha
+	$(call synthesize,epi_slice,$(@D),$(DONT_USE),$(SLICE_RTL)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(@D)/synth.log
+
+synth-slice: $(SLICE_SYNTH)/epi_slice.v
+
+# TOP SYNTHESIS
+# The slices are black boxes until TOP_SLICE_LIB names a timing view of the slice.
+TOP_SYNTH := $(BUILD)/epi_top/synth
+TOP_SLICE_LIB ?=
+
+$(TOP_SYNTH)/inputs.sha: $(DONT_USE) FORCE
+	@$(call stamp,$@,$(SYNTH_INPUTS) constraints/epi_top.func.sdc $(TOP_RTL) $(TOP_SLICE_LIB),$(SYNTH_TOOL_VERSION))
+
+$(TOP_SYNTH)/epi_top.v: $(TOP_SYNTH)/inputs.sha
+	SLICE_LIB=$(TOP_SLICE_LIB) $(call synthesize,epi_top,$(@D),$(DONT_USE),$(TOP_RTL)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(@D)/synth.log
+
+synth-top: $(TOP_SYNTH)/epi_top.v
+
+synth: synth-slice synth-top
+
+# CELL REPORTS
+# Macros and the hardened slice are the only instances outside the kit's cells.
+CELL_REPORT = $(PYTHON) scripts/cell_report.py --dont-use $(DONT_USE) --libs $(LIB_DIR) --lefs $(PLATFORM_DIR)/lef
+
+$(SLICE_SYNTH)/cell_report.txt: $(SLICE_SYNTH)/epi_slice.v $(DONT_USE) scripts/cell_report.py
+	$(CELL_REPORT) --allow '$(SLICE_MACROS)' --out $@ $<
+
+$(TOP_SYNTH)/cell_report.txt: $(TOP_SYNTH)/epi_top.v $(DONT_USE) scripts/cell_report.py
+	$(CELL_REPORT) --allow '$(TOP_MACROS) epi_slice' --out $@ $<
+
+cells: $(SLICE_SYNTH)/cell_report.txt $(TOP_SYNTH)/cell_report.txt
+
+clean-synth:
+	rm -rf $(CELLS) $(SLICE_SYNTH) $(TOP_SYNTH)
+
+# LAYOUT
+# The layout stages live in flow/ and their tool in tools/; each is taken in when present.
+-include flow/layout.mk
+ifndef LAYOUT_RUN
+-include tools/layout.mk
+endif
+
+ifdef SLICE_OUT
+$(SLICE_OUT)/cell_report.txt: $(SLICE_OUT)/2_place.def $(DONT_USE) scripts/cell_report.py
+	$(CELL_REPORT) --allow '$(SLICE_MACROS)' --out $@ $<
+
+$(TOP_OUT)/cell_report.txt: $(TOP_OUT)/2_place.def $(DONT_USE) scripts/cell_report.py
+	$(CELL_REPORT) --allow '$(TOP_MACROS) epi_slice' --out $@ $<
+
+cells-layout: $(SLICE_OUT)/cell_report.txt $(TOP_OUT)/cell_report.txt
+endif
