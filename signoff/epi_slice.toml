@@ -1,0 +1,56 @@
+include = "signoff/epi_slice.limits.toml"
+design = "designs/epi_slice.json"
+
+[files]
+synth = "build/epi_slice/synth/epi_slice.v"
+def = "build/epi_slice/layout/final.def"
+gds = "build/epi_slice/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/epi_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/epi_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+# SLICE PORT BUDGETS
+# Derived from the top's budgets in the specification, section Physical plan:
+# the partial sums come straight from the top pins, every other port meets a
+# top register beside the slice.
+[[timing.port]]
+name = ["north_psum_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

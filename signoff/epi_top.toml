@@ -1,0 +1,43 @@
+include = "signoff/epi_top.limits.toml"
+design = "designs/epi_top.json"
+
+[files]
+synth = "build/epi_top/synth/epi_top.v"
+def = "build/epi_top/layout/final.def"
+gds = "build/epi_top/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/epi_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/epi_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+[[macro]]
+name = "epi_slice"
+lef = "build/epi_slice/layout/epi_slice.lef"
+gds = "build/epi_slice/layout/final.gds"
+lib = { slow = "build/epi_slice/layout/epi_slice_SS.lib", fast = "build/epi_slice/layout/epi_slice_FF.lib" }
