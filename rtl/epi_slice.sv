@@ -99,7 +99,7 @@ module epi_slice
   logic word_shift;
   logic emit_valid;
   logic [7:0] emit_block;
-  logic [2:0] quant_valid;
+  logic [3:0] quant_valid;
   logic [BF16_W-1:0] reciprocal;
   logic [BF16_W*LANES-1:0] emit_value;
   logic [LANES-1:0] drain_listed;

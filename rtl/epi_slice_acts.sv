@@ -21,9 +21,8 @@ module epi_slice_acts
   localparam int BEATS = TOKENS_PER_GROUP + 1;   // four tokens, then the scales
 
   logic slot_q;
-  logic beat_clk [SLOTS][BEATS];
-  logic [127:0] acts_q [SLOTS][TOKENS_PER_GROUP];
-  logic [15:0] scale_q [SLOTS][TOKENS_PER_GROUP];
+  logic [127:0] stored_acts [SLOTS][TOKENS_PER_GROUP];
+  logic [15:0] stored_scale [SLOTS][TOKENS_PER_GROUP];
 
   // WRITE SLOT
   always_ff @(posedge clk) begin
@@ -37,27 +36,35 @@ module epi_slice_acts
   // STORE
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     for (genvar beat = 0; beat < BEATS; beat++) begin : g_beat
+      logic beat_clk;
+
       epi_clock_gate u_gate (
         .clk(clk),
         .enable((oact_valid & (oact_beat == 3'(beat)) & (slot_q == 1'(slot))) | ~rst_n),
         .test_enable(scan_en),
-        .gated_clk(beat_clk[slot][beat])
+        .gated_clk(beat_clk)
       );
     end
 
     for (genvar token = 0; token < TOKENS_PER_GROUP; token++) begin : g_token
-      always_ff @(posedge beat_clk[slot][token]) begin
-        acts_q[slot][token] <= oact_data;
+      logic [127:0] acts_q;
+      logic [15:0] scale_q;
+
+      always_ff @(posedge g_beat[token].beat_clk) begin
+        acts_q <= oact_data;
       end
 
-      always_ff @(posedge beat_clk[slot][TOKENS_PER_GROUP]) begin
-        scale_q[slot][token] <= oact_data[BF16_W*token +: BF16_W];
+      always_ff @(posedge g_beat[TOKENS_PER_GROUP].beat_clk) begin
+        scale_q <= oact_data[BF16_W*token +: BF16_W];
       end
+
+      assign stored_acts[slot][token] = acts_q;
+      assign stored_scale[slot][token] = scale_q;
     end
   end
 
   // TOKEN SELECT
-  assign token_acts = acts_q[beat_group][beat_token];
-  assign token_scale = scale_q[beat_group][beat_token];
+  assign token_acts = stored_acts[beat_group][beat_token];
+  assign token_scale = stored_scale[beat_group][beat_token];
 
 endmodule

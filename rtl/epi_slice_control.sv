@@ -80,18 +80,16 @@ module epi_slice_control
   logic [DEPTH:0][7:0] block_tag_q;
   logic [DEPTH:0] last_tag_q;
   logic port_first_q;
-  logic [7:0] port_fetch_q;
 
   logic table_valid_q;
   logic table_weight_q;
   logic [1:0] table_lane_q;
-  logic [7:0] table_index_q;
   logic [127:0] table_data_q;
 
   logic writeback_read_q;
   logic writeback_wait_q;
   logic writeback_write_q;
-  logic [7:0] writeback_index_q;
+  logic writeback_select_q;                   // copy of writeback_write_q for the data mux
   logic [8*LANES-1:0] writeback_exp_q;
 
   logic fetch;
@@ -99,6 +97,7 @@ module epi_slice_control
   logic table_weights;
   logic column_read_q;
   logic weight_read_q;
+  logic [7:0] memory_addr_q;
 
   // CONFIGURATION REGISTERS
   epi_clock_gate u_config_gate (
@@ -174,7 +173,6 @@ module epi_slice_control
   always_ff @(posedge clk) begin
     if (north_psum_valid) begin
       port_first_q <= (token_q == 2'd0);
-      port_fetch_q <= fetch_block;
     end
   end
 
@@ -211,7 +209,6 @@ module epi_slice_control
   always_ff @(posedge table_clk) begin
     table_weight_q <= tbl_weight;
     table_lane_q <= tbl_lane;
-    table_index_q <= tbl_index;
     table_data_q <= tbl_data;
   end
 
@@ -236,7 +233,6 @@ module epi_slice_control
   );
 
   always_ff @(posedge writeback_clk) begin
-    writeback_index_q <= wb_index;
     writeback_exp_q <= wb_exp;
   end
 
@@ -245,19 +241,41 @@ module epi_slice_control
       writeback_read_q <= 1'b0;
       writeback_wait_q <= 1'b0;
       writeback_write_q <= 1'b0;
+      writeback_select_q <= 1'b0;
     end else begin
       writeback_read_q <= wb_valid;
       writeback_wait_q <= writeback_read_q;
       writeback_write_q <= writeback_wait_q;
+      writeback_select_q <= writeback_wait_q;
     end
   end
 
   assign writeback_exp = writeback_exp_q;
-  assign writeback_select = writeback_write_q;
+  assign writeback_select = writeback_select_q;
 
   // MEMORY PORTS
-  // The block 0 read goes out in the cycle of lyr_start, so that a beat can
-  // follow two cycles later. Writes take the port first.
+  // The address comes straight from a register. It falls back to block 0
+  // when idle, which the read in the cycle of lyr_start uses, so that a beat
+  // can follow two cycles later. A write-back holds its index until its
+  // write. Writes take the port first.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      memory_addr_q <= '0;
+    end else if (tbl_valid) begin
+      memory_addr_q <= tbl_index;
+    end else if (wb_valid) begin
+      memory_addr_q <= wb_index;
+    end else if (writeback_read_q || writeback_wait_q) begin
+      memory_addr_q <= memory_addr_q;
+    end else if (north_psum_valid && token_q == 2'd0) begin
+      memory_addr_q <= fetch_block;
+    end else begin
+      memory_addr_q <= '0;
+    end
+  end
+
+  assign memory_addr = memory_addr_q;
+
   assign fetch = lyr_start | (valid_q[0] & port_first_q);
   assign table_column = table_valid_q & ~table_weight_q;
   assign table_weights = table_valid_q & table_weight_q;
@@ -268,18 +286,6 @@ module epi_slice_control
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_weight_write
     assign weight_write[lane] = table_weights & (table_lane_q == 2'(lane));
-  end
-
-  always_comb begin
-    if (table_valid_q) begin
-      memory_addr = table_index_q;
-    end else if (writeback_read_q || writeback_write_q) begin
-      memory_addr = writeback_index_q;
-    end else if (lyr_start) begin
-      memory_addr = 8'd0;
-    end else begin
-      memory_addr = port_fetch_q;
-    end
   end
 
   always_ff @(posedge clk) begin

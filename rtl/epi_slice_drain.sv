@@ -28,8 +28,8 @@ module epi_slice_drain
   output logic word_shift,
   output logic emit_valid,
   output logic [7:0] emit_block,
-  output logic [2:0] quant_valid,            // quantizer stages 0 to 2
-  output logic [15:0] reciprocal,            // with quantizer stage 0
+  output logic [3:0] quant_valid,            // quantizer stages 0 to 3
+  output logic [15:0] reciprocal,            // of the emitted token
 
   output logic res_valid,
   output logic [1:0] res_token,
@@ -76,11 +76,10 @@ module epi_slice_drain
   logic [BF16_W*TOKENS_PER_GROUP-1:0] rcp_q [2];
   logic [1:0] rcp_full_q;
   logic rcp_slot_q;
-  logic [15:0] reciprocal_q;
 
-  logic [2:0] quant_valid_q;
-  logic [2:0][1:0] quant_token_q;
-  logic [2:0] quant_last_q;
+  logic [3:0] quant_valid_q;
+  logic [3:0][1:0] quant_token_q;
+  logic [3:0] quant_last_q;
 
   // WRITER
   // A word is written once its eighth value is in stage 6. If it is not
@@ -247,19 +246,15 @@ module epi_slice_drain
   end
 
   // QUANTIZER CONTROL
-  always_ff @(posedge clk) begin
-    if (word_valid_q) begin
-      reciprocal_q <= rcp_q[emit_group_q][BF16_W*emit_position_q[1:0] +: BF16_W];
-    end
-  end
+  assign reciprocal = rcp_q[emit_group_q][BF16_W*emit_position_q[1:0] +: BF16_W];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quant_valid_q <= '0;
       res_valid <= 1'b0;
     end else begin
-      quant_valid_q <= {quant_valid_q[1:0], word_valid_q};
-      res_valid <= quant_valid_q[2];
+      quant_valid_q <= {quant_valid_q[2:0], word_valid_q};
+      res_valid <= quant_valid_q[3];
     end
   end
 
@@ -268,7 +263,7 @@ module epi_slice_drain
       quant_token_q[0] <= emit_position_q[1:0];
       quant_last_q[0] <= emit_last_q & emit_end;
     end
-    for (int stage = 1; stage < 3; stage++) begin
+    for (int stage = 1; stage < 4; stage++) begin
       if (quant_valid_q[stage-1]) begin
         quant_token_q[stage] <= quant_token_q[stage-1];
         quant_last_q[stage] <= quant_last_q[stage-1];
@@ -280,13 +275,12 @@ module epi_slice_drain
     if (!rst_n) begin
       res_token <= '0;
       res_last <= 1'b0;
-    end else if (quant_valid_q[2]) begin
-      res_token <= quant_token_q[2];
-      res_last <= quant_last_q[2];
+    end else if (quant_valid_q[3]) begin
+      res_token <= quant_token_q[3];
+      res_last <= quant_last_q[3];
     end
   end
 
   assign quant_valid = quant_valid_q;
-  assign reciprocal = reciprocal_q;
 
 endmodule

@@ -36,6 +36,7 @@ module epi_slice_feed
   logic column_clk;
   logic weight_clk;
   logic block_clk;
+  logic beat_clk;
 
   logic [31:0] column_rdata;
   logic [127:0] weight_rdata;
@@ -118,12 +119,19 @@ module epi_slice_feed
   end
 
   // PORT REGISTER AND TOKEN COPY
-  always_ff @(posedge clk) begin
-    if (beat_take) begin
-      psum_q <= psum;
-      acts_q <= acts;
-      scale_q <= scale;
-    end
+  // A gate keeps the beat valid, which arrives late from the north strip,
+  // off the load enables of these registers.
+  epi_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(beat_take | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    psum_q <= psum;
+    acts_q <= acts;
+    scale_q <= scale;
   end
 
   assign lane_psum = psum_q;

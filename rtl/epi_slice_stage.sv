@@ -22,41 +22,32 @@ module epi_slice_stage
 
   localparam int GATHERED = 7;               // the eighth value goes straight from stage 6
 
-  logic gather_clk [GATHERED];
-  logic [BF16_W-1:0] gather_q [GATHERED];
   logic [127:0] wdata;
   logic [127:0] rdata;
   logic [127:0] next_word_q;
   logic [127:0] word_q;
 
-  // GATHER REGISTER
+  // GATHER REGISTER AND WRITE DATA
+  // Positions that the word has not reached yet are written as zero.
   for (genvar slot = 0; slot < GATHERED; slot++) begin : g_gather
+    logic gather_clk;
+    logic [BF16_W-1:0] gather_q;
+
     epi_clock_gate u_gate (
       .clk(clk),
       .enable(insert[slot] | ~rst_n),
       .test_enable(scan_en),
-      .gated_clk(gather_clk[slot])
+      .gated_clk(gather_clk)
     );
 
-    always_ff @(posedge gather_clk[slot]) begin
-      gather_q[slot] <= smoothed;
+    always_ff @(posedge gather_clk) begin
+      gather_q <= smoothed;
     end
+
+    assign wdata[BF16_W*slot +: BF16_W] = insert[slot] ? smoothed : (filled[slot] ? gather_q : '0);
   end
 
-  // WRITE DATA
-  // Positions that the word has not reached yet are written as zero.
-  always_comb begin
-    for (int slot = 0; slot < GATHERED; slot++) begin
-      if (insert[slot]) begin
-        wdata[BF16_W*slot +: BF16_W] = smoothed;
-      end else if (filled[slot]) begin
-        wdata[BF16_W*slot +: BF16_W] = gather_q[slot];
-      end else begin
-        wdata[BF16_W*slot +: BF16_W] = '0;
-      end
-    end
-    wdata[BF16_W*GATHERED +: BF16_W] = insert[GATHERED] ? smoothed : '0;
-  end
+  assign wdata[BF16_W*GATHERED +: BF16_W] = insert[GATHERED] ? smoothed : '0;
 
   epi_sram_256x128 u_staging (
     .clk(clk),

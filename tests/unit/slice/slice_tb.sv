@@ -1,4 +1,3 @@
-// Slice smoke bench: tables, layers at N = 32 and 64, reciprocal loop and latency probe.
 `timescale 1ns / 1ps
 
 module slice_tb;
