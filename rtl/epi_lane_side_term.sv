@@ -19,7 +19,7 @@ module epi_lane_side_term (
   assign weight_exp = weight[14:7];
   assign term_zero = ~active | (activation_exp == 8'd0) | (weight_exp == 8'd0);
   assign special = active & ((activation_exp == 8'hFF) | (weight_exp == 8'hFF));
-  assign sign = activation[15] ^ weight[15];
+  assign sign = ~term_zero & (activation[15] ^ weight[15]);
 
   // PRODUCT
   assign full_product = {1'b1, activation[6:0]} * {1'b1, weight[6:0]};

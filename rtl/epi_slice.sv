@@ -259,7 +259,7 @@ module epi_slice
 
   // The lane's own valid must meet the slice's stage 6 tags.
   property lane_in_step;
-    @(posedge clk) disable iff (!rst_n) lane_valid == {LANES{s6_valid}};
+    @(posedge clk) disable iff (rst_n !== 1'b1) lane_valid == {LANES{s6_valid}};
   endproperty
   assert property (lane_in_step);
 
