@@ -1,0 +1,1212 @@
+// Self-checking top-level testbench of epi_top, driven by the generated layer cases.
+`timescale 1ns / 1ps
+
+module epi_tb;
+
+  import epi_pkg::*;
+
+  localparam int BEAT_W = PSUM_W * TOTAL_LANES;
+  localparam int RESULT_W = 8 * TOTAL_LANES;
+  localparam int ACT_BEATS = TOKENS_PER_GROUP + 1;
+  localparam int SEXP_RING = 1024;
+  localparam int STALL_LIMIT = 20000;
+
+  // PORTS
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_clk = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+  logic north_psum_valid = 1'b0;
+  logic [BEAT_W-1:0] north_psum_data = '0;
+  logic north_credit;
+  logic west_tbl_valid = 1'b0;
+  logic west_tbl_ready;
+  logic [15:0] west_tbl_addr = '0;
+  logic [127:0] west_tbl_data = '0;
+  logic west_oact_valid = 1'b0;
+  logic west_oact_ready;
+  logic [127:0] west_oact_data = '0;
+  logic west_sexp_valid;
+  logic west_sexp_ready = 1'b0;
+  logic [127:0] west_sexp_data;
+  logic south_result_valid;
+  logic [RESULT_W-1:0] south_result_data;
+  logic [15:0] south_scale;
+  logic south_outlier_valid;
+  logic [127:0] south_outlier_data;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  epi_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .north_psum_valid(north_psum_valid),
+    .north_psum_data(north_psum_data),
+    .north_credit(north_credit),
+    .west_tbl_valid(west_tbl_valid),
+    .west_tbl_ready(west_tbl_ready),
+    .west_tbl_addr(west_tbl_addr),
+    .west_tbl_data(west_tbl_data),
+    .west_oact_valid(west_oact_valid),
+    .west_oact_ready(west_oact_ready),
+    .west_oact_data(west_oact_data),
+    .west_sexp_valid(west_sexp_valid),
+    .west_sexp_ready(west_sexp_ready),
+    .west_sexp_data(west_sexp_data),
+    .south_result_valid(south_result_valid),
+    .south_result_data(south_result_data),
+    .south_scale(south_scale),
+    .south_outlier_valid(south_outlier_valid),
+    .south_outlier_data(south_outlier_data),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  // RANDOM NUMBERS
+  // The bench keeps its own generator, seeded from +seed, so that a run repeats exactly in
+  // every simulator.
+  logic [63:0] random_state = 64'd0;
+
+  function automatic logic [31:0] random32();
+    int seed;
+    if (random_state == 64'd0) begin
+      seed = 1;
+      void'($value$plusargs("seed=%d", seed));
+      random_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
+    end
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int high, int low = 0);
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  // CLOCKS
+  real period_ns = 0.87;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.87;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(random_range(4999, 1) / 1000.0);
+    forever #2.5 reg_clk = ~reg_clk;
+  end
+
+  // RESULT BOOKKEEPING
+  longint cycle = 0;
+  longint progress = 0;
+  int errors = 0;
+  string test_name = "small";
+
+  string last_message = "";
+
+  // Repeats of the previous message are counted but not printed.
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 60 && message != last_message)
+      $display("ERROR %0.3f ns cycle %0d [%s]: %s", $realtime, cycle, test_name, message);
+    last_message = message;
+  endfunction
+
+  task automatic finish_bench();
+    if (errors == 0) begin
+      $display("FIGURE cycles %0d", cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+      $error("epi_tb: %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic hang(string message);
+    fail(message);
+    $display("BENCH FAIL");
+    $error("epi_tb: hung in test %s", test_name);
+    $finish;
+  endtask
+
+  // BENCH STATE
+  bit core_judge = 1'b0;
+  bit reg_judge = 1'b0;
+  int south_grace = 0;
+  bit south_ignore = 1'b0;
+  bit start_issued = 1'b0;
+  bit tables_closed = 1'b0;
+  bit tables_held_open = 1'b0;
+  realtime core_fall_time = 0.0;
+  bit release_stray = 1'b0;
+  bit release_tables = 1'b0;
+
+  // table loader
+  bit tbl_go = 1'b0;
+  int tbl_taken = 0;
+  int tbl_gap_pct = 0;
+  bit tbl_junk = 1'b0;
+  int tbl_offered = -1;
+
+  // activation buffer
+  bit act_go = 1'b0;
+  int act_taken = 0;
+  int act_groups_taken = 0;
+  int act_gap_pct = 0;
+  bit act_late = 1'b0;
+  bit act_overdrive = 1'b0;
+  longint act_hold_until = 0;
+  int act_hold_group = -1;
+  bit act_offering = 1'b0;
+
+  // array
+  bit psum_go = 1'b0;
+  int psum_gap_pct = 0;
+  int credits = 0;
+  int credits_granted = 0;
+  int psum_sent = 0;
+  int psum_taken = 0;
+  int psum_groups_done = 0;
+  bit stray_beat = 1'b0;
+  bit stray_driven = 1'b0;
+  longint first_psum_cycle = 0;
+  longint last_psum_cycle = 0;
+
+  // south
+  int res_idx = 0;
+  int olo_idx = 0;
+  longint first_res_cycle = 0;
+  longint last_res_cycle = 0;
+
+  // exponent stream
+  int sexp_planned = 0;
+  int sexp_planned_next = 0;
+  int sexp_total = 0;
+  int sexp_idx = 0;
+  int sexp_mode = 0;
+  bit sexp_held_valid = 1'b0;
+  logic [127:0] sexp_held = '0;
+
+  // LAYER DATA
+  logic [31:0] cfg_mem [0:15];
+  logic [143:0] tbl_mem [0:8191];
+  logic [127:0] act_mem [0:1023];
+  logic [BEAT_W-1:0] psum_mem [0:2047];
+  logic [143:0] res_mem [0:16383];
+  logic [127:0] olo_mem [0:1023];
+  logic [127:0] sexp_load [0:SEXP_RING-1];
+  logic [127:0] sexp_mem [0:SEXP_RING-1];
+  logic [47:0] stat_mem [0:255];
+
+  int layer_n = 0;
+  int layer_tokens = 0;
+  int layer_outliers = 0;
+  int layer_list = 0;
+  int layer_bank = 0;
+  int layer_alpha = 0;
+  int psum_from_file = 0;
+  logic [31:0] psum_seed = '0;
+  int tbl_count = 0;
+  int act_count = 0;
+  int res_count = 0;
+  int olo_count = 0;
+  int sexp_count = 0;
+  int stat_count = 0;
+  int layer_beats = 0;
+  int beats_per_group = 1;
+
+  task automatic load_case(string name, int layer);
+    string base;
+    base = $sformatf("tests/cases/%s/layer%0d_", name, layer);
+    $readmemh({base, "cfg.hex"}, cfg_mem);
+    layer_n = cfg_mem[0];
+    layer_tokens = cfg_mem[1];
+    layer_outliers = cfg_mem[2];
+    layer_list = cfg_mem[3];
+    layer_bank = cfg_mem[4];
+    layer_alpha = cfg_mem[5];
+    psum_from_file = cfg_mem[6];
+    psum_seed = cfg_mem[7];
+    tbl_count = cfg_mem[8];
+    act_count = cfg_mem[9];
+    res_count = cfg_mem[10];
+    olo_count = cfg_mem[11];
+    sexp_count = cfg_mem[12];
+    stat_count = cfg_mem[13];
+    layer_beats = res_count;
+    beats_per_group = layer_n / 4;
+    if (tbl_count > 0) $readmemh({base, "tbl.hex"}, tbl_mem);
+    if (act_count > 0) $readmemh({base, "act.hex"}, act_mem);
+    if (psum_from_file != 0) $readmemh({base, "psum.hex"}, psum_mem);
+    if (res_count > 0) $readmemh({base, "res.hex"}, res_mem);
+    if (olo_count > 0) $readmemh({base, "olo.hex"}, olo_mem);
+    if (stat_count > 0) $readmemh({base, "stat.hex"}, stat_mem);
+    if (sexp_count > 0) $readmemh({base, "sexp.hex"}, sexp_load);
+    for (int i = 0; i < sexp_count; i++) sexp_mem[(sexp_planned + i) % SEXP_RING] = sexp_load[i];
+    sexp_planned_next = sexp_planned + sexp_count;
+  endtask
+
+  // PARTIAL SUMS
+  function automatic logic [31:0] mix32(logic [31:0] value);
+    logic [31:0] x;
+    x = value;
+    x = x ^ (x >> 16);
+    x = x * 32'h7FEB352D;
+    x = x ^ (x >> 15);
+    x = x * 32'h846CA68B;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  // Same hash as the case generator, so that the large cases need no stored partial sums.
+  function automatic logic [31:0] psum_hash(int beat, int lane);
+    logic [31:0] x;
+    logic [31:0] y;
+    int shift;
+    x = mix32(psum_seed ^ (32'(beat * TOTAL_LANES + lane) * 32'h9E3779B1));
+    y = mix32(x ^ 32'h5BD1E995);
+    shift = 32'(y[1:0]) + 32'(y[2]);
+    return $signed(x) >>> shift;
+  endfunction
+
+  function automatic logic [BEAT_W-1:0] psum_beat(int beat);
+    logic [BEAT_W-1:0] data;
+    if (psum_from_file != 0) return psum_mem[beat];
+    for (int lane = 0; lane < TOTAL_LANES; lane++) data[32*lane +: 32] = psum_hash(beat, lane);
+    return data;
+  endfunction
+
+  // CORE SIDE CHECKS
+  function automatic void check_known();
+    if ($isunknown({north_credit, west_tbl_ready, west_oact_ready, west_sexp_valid,
+                    south_result_valid, south_outlier_valid}))
+      fail("a control output of the block is unknown");
+    if (south_result_valid === 1'b1 && $isunknown({south_result_data, south_scale}))
+      fail("result beat with unknown data");
+    if (south_outlier_valid === 1'b1 && $isunknown(south_outlier_data))
+      fail("outlier beat with unknown data");
+    if (west_sexp_valid === 1'b1 && $isunknown(west_sexp_data))
+      fail("exponent beat with unknown data");
+  endfunction
+
+  function automatic void watch_south();
+    logic [143:0] expected;
+    logic [143:0] seen;
+    int group;
+    int place;
+    if (south_grace > 0) begin
+      south_grace--;
+      return;
+    end
+    if (south_ignore) return;
+    if (south_result_valid === 1'b1) begin
+      if (res_idx >= res_count) begin
+        fail($sformatf("unexpected result beat %0h scale %0h", south_result_data, south_scale));
+      end else begin
+        expected = res_mem[res_idx];
+        seen = {south_scale, south_result_data};
+        if (seen !== expected) begin
+          group = res_idx / beats_per_group;
+          place = res_idx % beats_per_group;
+          fail($sformatf("result beat %0d (group %0d block %0d token %0d): scale %h data %h, expected scale %h data %h",
+                         res_idx, group, place / 4, place % 4, seen[143:128], seen[127:0],
+                         expected[143:128], expected[127:0]));
+        end
+        if (res_idx == 0) first_res_cycle = cycle;
+        last_res_cycle = cycle;
+        res_idx++;
+        progress = cycle;
+      end
+    end
+    if (south_outlier_valid === 1'b1) begin
+      if (olo_idx >= olo_count) begin
+        fail($sformatf("unexpected outlier beat %h", south_outlier_data));
+      end else begin
+        if (south_outlier_data !== olo_mem[olo_idx])
+          fail($sformatf("outlier beat %0d (group %0d token %0d): %h, expected %h", olo_idx, olo_idx / 4,
+                         olo_idx % 4, south_outlier_data, olo_mem[olo_idx]));
+        if (res_idx < (olo_idx / 4 + 1) * beats_per_group)
+          fail($sformatf("outlier beat %0d before the last result beat of its group", olo_idx));
+        olo_idx++;
+        progress = cycle;
+      end
+    end
+  endfunction
+
+  task automatic watch_exponents();
+    if (sexp_held_valid && rst_n && south_grace == 0) begin
+      if (west_sexp_valid !== 1'b1 || west_sexp_data !== sexp_held)
+        fail("exponent beat withdrawn or changed while west_sexp_ready was low");
+    end
+    sexp_held_valid = 1'b0;
+    if (west_sexp_valid === 1'b1 && south_grace == 0) begin
+      if (west_sexp_ready) begin
+        if (sexp_idx >= sexp_total) begin
+          fail($sformatf("unexpected exponent beat %h", west_sexp_data));
+        end else begin
+          if (west_sexp_data !== sexp_mem[sexp_idx % SEXP_RING])
+            fail($sformatf("exponent beat %0d: %h, expected %h", sexp_idx, west_sexp_data,
+                           sexp_mem[sexp_idx % SEXP_RING]));
+          sexp_idx++;
+          progress = cycle;
+        end
+      end else begin
+        sexp_held_valid = 1'b1;
+        sexp_held = west_sexp_data;
+      end
+    end
+    case (sexp_mode)
+      0: west_sexp_ready <= 1'b1;
+      1: west_sexp_ready <= (random_range(99) < 60);
+      default: west_sexp_ready <= 1'b0;
+    endcase
+  endtask
+
+  function automatic logic [15:0] junk_address();
+    case (random_range(5))
+      0: return 16'h0400 | 16'(random_range(16'h0BFF));
+      1: return 16'h2400 | 16'(random_range(16'h0BFF));
+      2: return 16'h3080 | 16'(random_range(16'h0F7F));
+      3: return 16'h4000 | 16'(random_range(16'h3FFF));
+      4: return 16'h8000 | 16'(random_range(16'h7FFF));
+      default: return 16'hFFFF;
+    endcase
+  endfunction
+
+  task automatic drive_tables();
+    bit releasing;
+    releasing = release_tables;
+    if (release_tables) begin
+      release_tables = 1'b0;
+      tbl_taken = 0;
+      tbl_go = 1'b1;
+    end
+    if (core_judge && rst_n && west_tbl_ready === 1'b1 && tables_closed)
+      fail($sformatf("west_tbl_ready high while a layer runs (%0d of %0d beats accepted, %0d of %0d results out)",
+                     psum_taken, layer_beats, res_idx, res_count));
+    if (core_judge && rst_n && west_tbl_ready !== 1'b1 && tables_held_open)
+      fail("west_tbl_ready fell although no start was accepted");
+    if (west_tbl_valid && west_tbl_ready === 1'b1) begin
+      if (tbl_offered >= 0) begin
+        tbl_taken++;
+        progress = cycle;
+      end
+      west_tbl_valid <= 1'b0;
+      tbl_offered = -1;
+    end
+    if (!rst_n && !releasing) begin
+      west_tbl_valid <= 1'b0;
+      tbl_offered = -1;
+    end else if (west_tbl_valid && tbl_offered >= 0) begin
+      return;
+    end else if (tbl_go && tbl_taken < tbl_count) begin
+      if (random_range(99) >= tbl_gap_pct) begin
+        west_tbl_valid <= 1'b1;
+        west_tbl_addr <= tbl_mem[tbl_taken][143:128];
+        west_tbl_data <= tbl_mem[tbl_taken][127:0];
+        tbl_offered = tbl_taken;
+      end else begin
+        west_tbl_valid <= 1'b0;
+        tbl_offered = -1;
+      end
+    end else if (tbl_junk && random_range(3) == 0) begin
+      west_tbl_valid <= 1'b1;
+      west_tbl_addr <= junk_address();
+      west_tbl_data <= {random32(), random32(), random32(), random32()};
+      tbl_offered = -1;
+    end
+  endtask
+
+  task automatic drive_array();
+    if (north_psum_valid) begin
+      if (stray_driven) begin
+        stray_driven = 1'b0;
+      end else begin
+        if (psum_taken == 0) first_psum_cycle = cycle;
+        last_psum_cycle = cycle;
+        psum_taken++;
+        if (psum_taken % beats_per_group == 0) psum_groups_done++;
+        progress = cycle;
+      end
+    end
+    if (!rst_n) begin
+      credits = 0;
+    end else if (core_judge && north_credit === 1'b1) begin
+      credits++;
+      credits_granted++;
+      if (!start_issued)
+        fail($sformatf("credit granted outside a layer (%0d granted, %0d beats in the last layer)", credits_granted, layer_beats));
+      else if (credits_granted > layer_beats)
+        fail($sformatf("credit %0d beyond the layer's %0d beats", credits_granted, layer_beats));
+      else if (credits_granted > act_groups_taken * beats_per_group)
+        fail($sformatf("credit %0d granted before the activations of its group", credits_granted));
+      if (credits > CREDITS)
+        fail($sformatf("array holds %0d credits", credits));
+    end
+    north_psum_valid <= 1'b0;
+    if (release_stray) begin
+      release_stray = 1'b0;
+      stray_beat = 1'b1;
+    end
+    if (stray_beat) begin
+      stray_beat = 1'b0;
+      stray_driven = 1'b1;
+      north_psum_valid <= 1'b1;
+      north_psum_data <= {TOTAL_LANES{32'h0001_0000}};
+    end else if (rst_n && psum_go && credits > 0 && psum_sent < layer_beats && random_range(99) >= psum_gap_pct) begin
+      north_psum_valid <= 1'b1;
+      north_psum_data <= psum_beat(psum_sent);
+      psum_sent++;
+      credits--;
+    end
+  endtask
+
+  task automatic drive_activations();
+    int group;
+    if (core_judge && rst_n && west_oact_ready === 1'b1) begin
+      if (!start_issued || act_taken >= act_count)
+        fail("west_oact_ready high outside the layer's activation beats");
+      else if (act_taken / ACT_BEATS >= psum_groups_done + 2)
+        fail("west_oact_ready high with two groups stored");
+    end
+    if (west_oact_valid && west_oact_ready === 1'b1) begin
+      if (act_offering) begin
+        act_taken++;
+        if (act_taken % ACT_BEATS == 0) act_groups_taken++;
+        progress = cycle;
+      end
+      act_offering = 1'b0;
+      west_oact_valid <= 1'b0;
+    end
+    if (!rst_n || !act_go) begin
+      west_oact_valid <= 1'b0;
+      act_offering = 1'b0;
+      return;
+    end
+    if (act_offering && west_oact_valid) return;
+    if (act_taken >= act_count) begin
+      west_oact_valid <= act_overdrive;
+      west_oact_data <= {4{random32()}};
+      act_offering = 1'b0;
+      return;
+    end
+    group = act_taken / ACT_BEATS;
+    if (act_late && act_taken % ACT_BEATS == 0 && group > 0 && act_hold_group != group && group % 2 == 1
+        && psum_taken >= group * beats_per_group) begin
+      act_hold_group = group;
+      act_hold_until = cycle + random_range(30, 1);
+    end
+    if ((act_late && act_taken % ACT_BEATS == 0 && group > 0 && group % 2 == 1 && act_hold_group != group)
+        || cycle < act_hold_until || random_range(99) < act_gap_pct) begin
+      west_oact_valid <= 1'b0;
+      act_offering = 1'b0;
+      return;
+    end
+    west_oact_valid <= 1'b1;
+    west_oact_data <= act_mem[act_taken];
+    act_offering = 1'b1;
+  endtask
+
+  always @(posedge clk) begin
+    cycle++;
+    if (core_judge) check_known();
+    watch_south();
+    watch_exponents();
+    drive_tables();
+    drive_array();
+    drive_activations();
+    if (cycle - progress > STALL_LIMIT) hang($sformatf("no progress for %0d cycles", STALL_LIMIT));
+  end
+
+  // REGISTER SIDE
+  int reg_requests = 0;
+  int reg_acks = 0;
+  bit reg_ack_last = 1'b0;
+  bit reg_at_edge = 1'b0;
+  realtime reg_ack_time = 0.0;
+
+  always @(posedge reg_clk) begin
+    if (reg_judge) begin
+      if ($isunknown(reg_ack)) fail("reg_ack unknown");
+      if (reg_ack === 1'b1) begin
+        reg_acks++;
+        reg_ack_time = $realtime;
+        if (reg_acks > reg_requests) fail("reg_ack without a request");
+        if (reg_ack_last) fail("reg_ack high for more than one reg_clk cycle");
+        if ($isunknown(reg_rdata)) fail("reg_rdata unknown with reg_ack");
+      end
+    end
+    reg_ack_last = (reg_ack === 1'b1);
+  end
+
+  // Raises a request at a reg_clk edge and waits for its acknowledge. With hold set the caller
+  // must raise the next request at once, so the request line stays high between the two.
+  task automatic reg_xfer(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                          output logic [31:0] rdata, input bit hold = 1'b0);
+    int waited;
+    waited = 0;
+    if (!reg_at_edge) @(posedge reg_clk);
+    reg_at_edge = 1'b0;
+    reg_req <= 1'b1;
+    reg_write <= write;
+    reg_addr <= addr;
+    reg_wdata <= wdata;
+    reg_requests++;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > 4000) hang($sformatf("no reg_ack for address %h", addr));
+    end while (reg_ack !== 1'b1);
+    rdata = reg_rdata;
+    if (write && rdata !== 32'd0) fail($sformatf("reg_rdata %h with the acknowledge of a write", rdata));
+    if (hold) begin
+      reg_at_edge = 1'b1;
+    end else begin
+      reg_req <= 1'b0;
+      reg_write <= 1'b0;
+    end
+    progress = cycle;
+  endtask
+
+  task automatic reg_write32(logic [15:0] addr, logic [31:0] data, bit hold = 1'b0);
+    logic [31:0] unused;
+    reg_xfer(1'b1, addr, data, unused, hold);
+  endtask
+
+  task automatic reg_read32(logic [15:0] addr, output logic [31:0] data, input bit hold = 1'b0);
+    reg_xfer(1'b0, addr, 32'd0, data, hold);
+  endtask
+
+  task automatic reg_expect(logic [15:0] addr, logic [31:0] expected, logic [31:0] mask = '1,
+                            bit hold = 1'b0);
+    logic [31:0] data;
+    reg_read32(addr, data, hold);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", addr, data, expected, mask));
+  endtask
+
+  // RESETS
+  task automatic power_up();
+    fork
+      begin
+        repeat (7) @(posedge clk);
+        core_judge = 1'b1;
+        @(posedge clk);
+        rst_n <= 1'b1;
+      end
+      begin
+        repeat (6) @(posedge reg_clk);
+        reg_judge = 1'b1;
+        repeat (2) @(posedge reg_clk);
+        reg_rst_n <= 1'b1;
+        reg_at_edge = 1'b1;
+        reg_expect(REG_ID, ID_VALUE);
+      end
+    join
+  endtask
+
+  // Stops every driver and drops the expectations after the edge where rst_n falls. Beats still
+  // leaving in the first edges, before the reset has reached the outputs, are not judged.
+  task automatic core_reset_fall();
+    @(posedge clk);
+    rst_n <= 1'b0;
+    core_fall_time = $realtime;
+    @(negedge clk);
+    south_grace = 8;
+    res_count = res_idx;
+    olo_count = olo_idx;
+    sexp_total = sexp_idx;
+    sexp_planned = sexp_idx;
+    sexp_planned_next = sexp_idx;
+    start_issued = 1'b0;
+    tables_closed = 1'b0;
+    tbl_go = 1'b0;
+    act_go = 1'b0;
+    psum_go = 1'b0;
+    sexp_held_valid = 1'b0;
+  endtask
+
+  // Flags for the release edge are set at the falling edge before it, so that the drivers
+  // see them at exactly that edge whatever the order of the processes.
+  task automatic core_release(int length, bit stray = 1'b0, bit tables = 1'b0);
+    repeat (length - 1) @(posedge clk);
+    @(negedge clk);
+    release_stray = stray;
+    release_tables = tables;
+    @(posedge clk);
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic core_reset(int length);
+    core_reset_fall();
+    core_release(length);
+  endtask
+
+  task automatic reg_reset(int length, bit access_after = 1'b0);
+    @(posedge reg_clk);
+    reg_rst_n <= 1'b0;
+    repeat (length) @(posedge reg_clk);
+    reg_rst_n <= 1'b1;
+    if (access_after) begin
+      reg_at_edge = 1'b1;
+      reg_expect(REG_ID, ID_VALUE);
+    end
+  endtask
+
+  // LAYER SEQUENCE
+  task automatic wait_clk(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic configure_layer(bit check = 1'b1);
+    reg_write32(REG_COLUMNS, layer_n, 1'b1);
+    reg_write32(REG_TOKENS, layer_tokens, 1'b1);
+    reg_write32(REG_OUTLIERS, layer_outliers, 1'b1);
+    reg_write32(REG_LAYER, layer_list, 1'b1);
+    reg_write32(REG_BANK, layer_bank, 1'b1);
+    reg_write32(REG_ALPHA, layer_alpha);
+    if (check) begin
+      reg_expect(REG_COLUMNS, layer_n, 32'h1FFF, 1'b1);
+      reg_expect(REG_TOKENS, layer_tokens, 32'hFFFF, 1'b1);
+      reg_expect(REG_OUTLIERS, layer_outliers, 32'hF, 1'b1);
+      reg_expect(REG_LAYER, layer_list, 32'h7F, 1'b1);
+      reg_expect(REG_BANK, layer_bank, 32'h1, 1'b1);
+      reg_expect(REG_ALPHA, layer_alpha, 32'h1FF);
+    end
+  endtask
+
+  task automatic load_tables();
+    tbl_taken = 0;
+    tbl_go = 1'b1;
+    while (tbl_taken < tbl_count) @(posedge clk);
+    tbl_go = 1'b0;
+  endtask
+
+  task automatic arm_layer();
+    res_idx = 0;
+    olo_idx = 0;
+    act_taken = 0;
+    act_groups_taken = 0;
+    act_hold_group = -1;
+    act_hold_until = 0;
+    credits_granted = 0;
+    psum_sent = 0;
+    psum_taken = 0;
+    psum_groups_done = 0;
+    sexp_planned = sexp_planned_next;
+    act_go = 1'b1;
+    psum_go = 1'b1;
+  endtask
+
+  task automatic start_layer();
+    arm_layer();
+    start_issued = 1'b1;
+    reg_write32(REG_COMMAND, random_range(1) ? 32'h3 : 32'h1);
+    tables_closed = 1'b1;
+    sexp_total = sexp_planned;
+  endtask
+
+  task automatic wait_results();
+    while (res_idx < res_count || olo_idx < olo_count) @(posedge clk);
+  endtask
+
+  task automatic wait_tables_open();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read32(REG_STATUS, status);
+      polls++;
+      if (polls > 2000) hang("tables never reopened after the end of the layer");
+      if (status[0] && (status[1] || status[2] || status[5]))
+        fail($sformatf("STATUS %h: tables open together with a running layer or write-back", status));
+    end while (!status[0]);
+  endtask
+
+  task automatic check_stats();
+    for (int i = 0; i < stat_count; i++) begin
+      reg_write32(REG_STAT_INDEX, 32'(stat_mem[i][47:32]), 1'b1);
+      reg_expect(REG_STAT_DATA, stat_mem[i][31:0]);
+    end
+  endtask
+
+  task automatic finish_layer(bit end_sent = 1'b0);
+    wait_results();
+    if (end_sent) tables_closed = 1'b0;
+    reg_expect(REG_BEATS, layer_beats, 32'hFF_FFFF, 1'b1);
+    reg_expect(REG_GROUPS, layer_tokens / 4, 32'hFFFF, 1'b1);
+    reg_expect(REG_ERROR, 32'd0);
+    tables_closed = 1'b0;
+    if (!end_sent) reg_write32(REG_COMMAND, 32'h2);
+    wait_tables_open();
+    start_issued = 1'b0;
+    act_go = 1'b0;
+    psum_go = 1'b0;
+    if (credits != 0) fail($sformatf("array holds %0d credits after the layer", credits));
+    if (stat_count > 0) check_stats();
+    $display("layer of %0d columns and %0d tokens: %0d result beats, %0d outlier beats checked", layer_n,
+             layer_tokens, res_idx, olo_idx);
+  endtask
+
+  // Full pass of one layer of a case: configuration, tables, traffic, end and write-back.
+  task automatic run_layer(string name, int layer, bit end_early = 1'b0);
+    logic [31:0] status;
+    load_case(name, layer);
+    fork
+      configure_layer();
+      load_tables();
+    join
+    start_layer();
+    reg_read32(REG_STATUS, status);
+    if (status[0] || !(status[1] || status[5]))
+      fail($sformatf("STATUS %h after an accepted start", status));
+    if (end_early) begin
+      wait_clk(random_range(layer_beats));
+      reg_write32(REG_COMMAND, 32'h2);
+    end
+    finish_layer(end_early);
+  endtask
+
+  task automatic wait_stream();
+    while (sexp_idx < sexp_total) @(posedge clk);
+  endtask
+
+  task automatic closing_checks();
+    wait_stream();
+    $display("%0d exponent beats checked", sexp_idx);
+    wait_clk(40);
+    reg_expect(REG_ERROR, 32'd0);
+    repeat (2) @(posedge reg_clk);
+    if (reg_acks != reg_requests) fail($sformatf("%0d requests, %0d acknowledges", reg_requests, reg_acks));
+  endtask
+
+  task automatic print_figures();
+    real psum_cycles;
+    real res_cycles;
+    psum_cycles = real'(last_psum_cycle - first_psum_cycle + 1);
+    res_cycles = real'(last_res_cycle - first_res_cycle + 1);
+    $display("FIGURE psums_per_cycle %0.3f", TOTAL_LANES * psum_taken / psum_cycles);
+    $display("FIGURE results_per_cycle %0.3f", TOTAL_LANES * res_idx / res_cycles);
+    $display("FIGURE lanes %0d", TOTAL_LANES);
+  endtask
+
+  // TESTS
+  task automatic test_small();
+    psum_gap_pct = 20;
+    act_gap_pct = 20;
+    sexp_mode = 1;
+    run_layer("small", 0);
+    closing_checks();
+  endtask
+
+  task automatic test_sustained(string name);
+    psum_gap_pct = 0;
+    act_gap_pct = 0;
+    sexp_mode = 0;
+    run_layer(name, 0);
+    print_figures();
+    closing_checks();
+  endtask
+
+  task automatic clear_error(logic [31:0] expected);
+    reg_expect(REG_ERROR, expected, '1, 1'b1);
+    reg_write32(REG_ERROR, expected, 1'b1);
+    reg_expect(REG_ERROR, 32'd0);
+  endtask
+
+  // A start that must be refused leaves the tables open and grants nothing.
+  task automatic refused_start(logic [31:0] command = 32'h1);
+    tables_held_open = 1'b1;
+    reg_write32(REG_COMMAND, command);
+    wait_clk(12);
+    reg_expect(REG_STATUS, 32'h1, 32'h27);
+    tables_held_open = 1'b0;
+    clear_error(32'h1 << ERR_START_REFUSED);
+  endtask
+
+  task automatic test_registers();
+    logic [15:0] rw_addr [7] = '{REG_COLUMNS, REG_TOKENS, REG_OUTLIERS, REG_LAYER, REG_BANK, REG_ALPHA,
+                                 REG_STAT_INDEX};
+    logic [31:0] rw_mask [7] = '{32'h1FFF, 32'hFFFF, 32'hF, 32'h7F, 32'h1, 32'h1FF, 32'h1FFF};
+    logic [15:0] unmapped [10] = '{16'h0038, 16'h003C, 16'h0040, 16'h007C, 16'h0080, 16'h0100, 16'h0410,
+                                   16'h1010, 16'h8010, 16'hFFFC};
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] beats_seen;
+
+    // reset values
+    reg_expect(REG_ID, ID_VALUE, '1, 1'b1);
+    reg_expect(REG_COMMAND, 32'd0, '1, 1'b1);
+    reg_expect(REG_STATUS, 32'h1, 32'h3F, 1'b1);
+    reg_expect(REG_ERROR, 32'd0, 32'hF, 1'b1);
+    for (int i = 0; i < 7; i++) reg_expect(rw_addr[i], 32'd0, rw_mask[i], 1'b1);
+    reg_expect(REG_BEATS, 32'd0, 32'hFF_FFFF, 1'b1);
+    reg_expect(REG_GROUPS, 32'd0, 32'hFFFF);
+
+    // read-write fields
+    for (int i = 0; i < 7; i++) begin
+      reg_write32(rw_addr[i], 32'hFFFF_FFFF, 1'b1);
+      reg_expect(rw_addr[i], rw_mask[i], rw_mask[i], 1'b1);
+      reg_write32(rw_addr[i], 32'hA5A5_A5A5, 1'b1);
+      reg_expect(rw_addr[i], 32'hA5A5_A5A5 & rw_mask[i], rw_mask[i]);
+    end
+
+    // read-only registers ignore writes
+    reg_write32(REG_ID, 32'd0, 1'b1);
+    reg_write32(REG_STATUS, 32'hFFFF_FFFF, 1'b1);
+    reg_write32(REG_STAT_DATA, 32'hFFFF_FFFF, 1'b1);
+    reg_write32(REG_BEATS, 32'hFFFF_FFFF, 1'b1);
+    reg_write32(REG_GROUPS, 32'hFFFF_FFFF, 1'b1);
+    reg_expect(REG_ID, ID_VALUE, '1, 1'b1);
+    reg_expect(REG_STATUS, 32'h1, 32'h3F, 1'b1);
+    reg_expect(REG_BEATS, 32'd0, 32'hFF_FFFF, 1'b1);
+    reg_expect(REG_GROUPS, 32'd0, 32'hFFFF);
+
+    // unmapped addresses read zero and change nothing
+    for (int i = 0; i < 10; i++) begin
+      reg_write32(unmapped[i], 32'hFFFF_FFFF, 1'b1);
+      reg_expect(unmapped[i], 32'd0, '1, 1'b1);
+    end
+    for (int i = 0; i < 7; i++) reg_expect(rw_addr[i], 32'hA5A5_A5A5 & rw_mask[i], rw_mask[i], 1'b1);
+    reg_expect(REG_ERROR, 32'd0);
+
+    // refused starts, one field out of range at a time
+    layer_n = 64;
+    layer_tokens = 8;
+    layer_outliers = 2;
+    layer_list = 3;
+    layer_bank = 0;
+    layer_alpha = 64;
+    configure_layer(1'b0);
+    begin
+      int bad_columns [6] = '{0, 16, 48, 31, 4128, 8160};
+      int bad_tokens [4] = '{0, 2, 6, 16'hFFFE};
+      int bad_outliers [2] = '{9, 15};
+      for (int i = 0; i < 6; i++) begin
+        reg_write32(REG_COLUMNS, bad_columns[i]);
+        refused_start(i % 2 ? 32'h3 : 32'h1);
+      end
+      reg_write32(REG_COLUMNS, layer_n);
+      for (int i = 0; i < 4; i++) begin
+        reg_write32(REG_TOKENS, bad_tokens[i]);
+        refused_start(i % 2 ? 32'h3 : 32'h1);
+      end
+      reg_write32(REG_TOKENS, layer_tokens);
+      for (int i = 0; i < 2; i++) begin
+        reg_write32(REG_OUTLIERS, bad_outliers[i]);
+        refused_start(32'h3);
+      end
+      reg_write32(REG_OUTLIERS, layer_outliers);
+    end
+
+    // write-one-to-clear
+    tables_held_open = 1'b1;
+    reg_write32(REG_COMMAND, 32'h2);
+    reg_expect(REG_ERROR, 32'h1 << ERR_COMMAND, '1, 1'b1);
+    reg_expect(REG_ERROR, 32'h1 << ERR_COMMAND, '1, 1'b1);
+    reg_write32(REG_COLUMNS, 32'd0, 1'b1);
+    reg_write32(REG_COMMAND, 32'h1, 1'b1);
+    reg_expect(REG_ERROR, 32'hA, '1, 1'b1);
+    reg_write32(REG_ERROR, 32'd0, 1'b1);
+    reg_expect(REG_ERROR, 32'hA, '1, 1'b1);
+    reg_write32(REG_ERROR, 32'hFFFF_FFF5, 1'b1);
+    reg_expect(REG_ERROR, 32'hA, '1, 1'b1);
+    reg_write32(REG_ERROR, 32'h2, 1'b1);
+    reg_expect(REG_ERROR, 32'h8, '1, 1'b1);
+    reg_write32(REG_ERROR, 32'h8, 1'b1);
+    reg_expect(REG_ERROR, 32'h0, '1, 1'b1);
+    reg_expect(REG_COMMAND, 32'd0);
+    tables_held_open = 1'b0;
+
+    // a layer, with the counters read while it runs and the statistics after it
+    psum_gap_pct = 25;
+    act_gap_pct = 25;
+    tbl_gap_pct = 30;
+    sexp_mode = 1;
+    load_case("registers", 0);
+    fork
+      configure_layer();
+      load_tables();
+    join
+    start_layer();
+    beats_seen = 0;
+    while (res_idx < res_count) begin
+      reg_read32(REG_BEATS, first);
+      if (first[23:0] < beats_seen || first[23:0] > psum_taken)
+        fail($sformatf("BEATS reads %0d with %0d beats taken, %0d before", first[23:0], psum_taken, beats_seen));
+      beats_seen = first[23:0];
+      reg_read32(REG_GROUPS, first);
+      if (first[15:0] > res_idx / beats_per_group)
+        fail($sformatf("GROUPS reads %0d with %0d result beats out", first[15:0], res_idx));
+    end
+    finish_layer();
+    reg_write32(REG_STAT_INDEX, 32'(stat_mem[0][47:32]), 1'b1);
+    reg_read32(REG_STAT_DATA, first, 1'b1);
+    reg_read32(REG_STAT_DATA, second);
+    if (first !== second) fail($sformatf("STAT_DATA reads %h, then %h", first, second));
+    closing_checks();
+
+    // a beat without a credit, last because its result is undefined
+    south_ignore = 1'b1;
+    @(negedge clk);
+    stray_beat = 1'b1;
+    wait_clk(20);
+    clear_error(32'h1 << ERR_BEAT_WITHOUT_CREDIT);
+  endtask
+
+  task automatic test_layers();
+    logic [31:0] status;
+    int bank_a;
+    psum_gap_pct = 30;
+    act_gap_pct = 30;
+    act_late = 1'b1;
+    act_overdrive = 1'b1;
+    tbl_gap_pct = 0;
+    tbl_junk = 1'b1;
+    sexp_mode = 1;
+
+    // first layer, with the next layer's configuration written while it runs
+    load_case("layers", 0);
+    bank_a = layer_bank;
+    fork
+      configure_layer();
+      load_tables();
+    join
+    start_layer();
+    wait_clk(layer_beats / 3);
+    reg_write32(REG_COLUMNS, 32'd96, 1'b1);
+    reg_write32(REG_TOKENS, 32'd12, 1'b1);
+    reg_write32(REG_BANK, 32'(1 - bank_a), 1'b1);
+    reg_write32(REG_COMMAND, 32'h1);
+    reg_expect(REG_STATUS, 32'h2, 32'h3, 1'b1);
+    clear_error(32'h1 << ERR_START_REFUSED);
+    sexp_mode = 2;
+    finish_layer();
+    reg_read32(REG_STATUS, status);
+    if (status[5:0] !== {1'b0, 1'(bank_a), 4'b1001})
+      fail($sformatf("STATUS %h with the exponent stream of bank %0d held", status, bank_a));
+
+    // second layer: first refused on the bank still being streamed, then started on the other
+    load_case("layers", 1);
+    configure_layer(1'b0);
+    reg_write32(REG_BANK, 32'(bank_a));
+    refused_start();
+    reg_write32(REG_BANK, 32'(layer_bank));
+    load_tables();
+    start_layer();
+    wait_clk(layer_beats / 2);
+    sexp_mode = 1;
+    reg_write32(REG_COMMAND, 32'h2);
+    reg_read32(REG_STATUS, status);
+    if (res_idx < res_count - 8 && status[5:0] !== 6'b100000 && status[5:0] !== 6'b101000 && status[5:0] !== 6'b111000)
+      fail($sformatf("STATUS %h after an end with groups still draining", status));
+    finish_layer(1'b1);
+
+    // third layer on the first bank again, with part of its tables kept from before
+    load_case("layers", 2);
+    fork
+      configure_layer();
+      load_tables();
+    join
+    start_layer();
+    finish_layer();
+    closing_checks();
+  endtask
+
+  task automatic test_cases(string name, int layers);
+    psum_gap_pct = 15;
+    act_gap_pct = 15;
+    act_late = 1'b1;
+    tbl_gap_pct = 10;
+    sexp_mode = 1;
+    for (int layer = 0; layer < layers; layer++) run_layer(name, layer, layer % 2 == 1);
+    closing_checks();
+  endtask
+
+  // A register transfer with rst_n pulled low a given number of clk cycles new_value its request.
+  task automatic probe_core_reset(bit write, int offset);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] final_value;
+    realtime ack_time;
+    old_value = 32'h0A0 + offset;
+    new_value = 32'h150 + offset;
+    reg_write32(REG_ALPHA, old_value);
+    @(posedge reg_clk);
+    reg_at_edge = 1'b1;
+    fork
+      begin
+        reg_xfer(write, REG_ALPHA, new_value, data);
+        ack_time = $realtime;
+      end
+      begin
+        repeat (offset) @(posedge clk);
+        core_reset(8);
+      end
+    join
+    repeat (10) @(posedge reg_clk);
+    if (reg_acks != reg_requests) fail($sformatf("reset at clk %0d of a transfer: %0d requests, %0d acknowledges",
+                                                 offset, reg_requests, reg_acks));
+    reg_read32(REG_ALPHA, final_value);
+    if (write) begin
+      if (ack_time < core_fall_time && final_value !== 32'd0)
+        fail($sformatf("write acknowledged old_value rst_n at clk %0d: ALPHA %h new_value reset", offset, final_value));
+      else if (ack_time > core_fall_time + 35.0 && final_value !== new_value)
+        fail($sformatf("write held across rst_n at clk %0d: ALPHA %h", offset, final_value));
+      else if (final_value !== 32'd0 && final_value !== new_value)
+        fail($sformatf("write across rst_n at clk %0d: ALPHA %h", offset, final_value));
+    end else begin
+      if (final_value !== 32'd0) fail($sformatf("ALPHA %h new_value rst_n", final_value));
+      if (ack_time < core_fall_time && data !== old_value)
+        fail($sformatf("read acknowledged old_value rst_n at clk %0d returned %h", offset, data));
+      else if (ack_time > core_fall_time + 35.0 && data !== 32'd0)
+        fail($sformatf("read held across rst_n at clk %0d returned %h", offset, data));
+      else if (data !== 32'd0 && data !== old_value)
+        fail($sformatf("read across rst_n at clk %0d returned %h", offset, data));
+    end
+    reg_expect(REG_STATUS, 32'h1, 32'h27);
+  endtask
+
+  // A register transfer with reg_rst_n pulled low a given number of reg_clk cycles new_value its request.
+  task automatic probe_reg_reset(bit write, int offset);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    old_value = 32'h0C0 + offset;
+    new_value = 32'h130 + offset;
+    reg_write32(REG_ALPHA, old_value);
+    @(posedge reg_clk);
+    reg_at_edge = 1'b1;
+    fork
+      reg_xfer(write, REG_ALPHA, new_value, data);
+      begin
+        repeat (offset) @(posedge reg_clk);
+        reg_rst_n <= 1'b0;
+        repeat (8) @(posedge reg_clk);
+        reg_rst_n <= 1'b1;
+      end
+    join
+    repeat (10) @(posedge reg_clk);
+    if (reg_acks != reg_requests) fail($sformatf("reset at reg_clk %0d of a transfer: %0d requests, %0d acknowledges",
+                                                 offset, reg_requests, reg_acks));
+    if (!write && data !== old_value) fail($sformatf("read across reg_rst_n at reg_clk %0d returned %h", offset, data));
+    reg_expect(REG_ALPHA, write ? new_value : old_value);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    psum_gap_pct = 10;
+    act_gap_pct = 10;
+    tbl_gap_pct = 10;
+    sexp_mode = 1;
+
+    // register side alone, once with a request in flight and once idle
+    load_case("resets", 0);
+    fork
+      configure_layer();
+      load_tables();
+    join
+    start_layer();
+    while (psum_taken < layer_beats / 3) @(posedge clk);
+    fork
+      reg_read32(REG_BEATS, data);
+      begin
+        repeat (random_range(3)) @(posedge reg_clk);
+        reg_reset(8);
+      end
+    join
+    while (psum_taken < 2 * layer_beats / 3) @(posedge clk);
+    reg_reset(8, 1'b1);
+    reg_expect(REG_COLUMNS, layer_n, 32'h1FFF);
+    finish_layer();
+    wait_stream();
+
+    // core alone: a beat and a table word in the first cycle new_value it, a register read at once
+    load_case("resets", 1);
+    fork
+      configure_layer();
+      load_tables();
+    join
+    start_layer();
+    while (psum_taken < layer_beats / 2) @(posedge clk);
+    core_reset_fall();
+    load_case("resets", 2);
+    core_release(8, 1'b1, 1'b1);
+    @(posedge reg_clk);
+    reg_at_edge = 1'b1;
+    reg_expect(REG_STATUS, 32'h1, 32'h3F, 1'b1);
+    reg_expect(REG_ERROR, 32'd0, '1, 1'b1);
+    reg_expect(REG_COLUMNS, 32'd0, '1, 1'b1);
+    reg_expect(REG_BEATS, 32'd0, '1, 1'b1);
+    reg_expect(REG_GROUPS, 32'd0);
+    configure_layer();
+    while (tbl_taken < tbl_count) @(posedge clk);
+    tbl_go = 1'b0;
+    start_layer();
+    finish_layer();
+    wait_stream();
+
+    // both together in mid-traffic, then a fresh layer
+    load_case("resets", 3);
+    fork
+      configure_layer();
+      load_tables();
+    join
+    start_layer();
+    while (psum_taken < layer_beats / 2) @(posedge clk);
+    fork
+      core_reset(8);
+      reg_reset(8);
+    join
+    wait_clk(20);
+    reg_expect(REG_STATUS, 32'h1, 32'h3F);
+
+    // a reset in each cycle of a register transfer
+    for (int offset = 0; offset <= 40; offset++) probe_core_reset(1'b0, offset);
+    for (int offset = 0; offset <= 40; offset += 2) probe_core_reset(1'b1, offset);
+    for (int offset = 0; offset <= 9; offset++) probe_reg_reset(1'b0, offset);
+    for (int offset = 0; offset <= 9; offset++) probe_reg_reset(1'b1, offset);
+
+    run_layer("resets", 4);
+    closing_checks();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "small";
+    power_up();
+    case (test_name)
+      "small": test_small();
+      "workload": test_sustained("workload");
+      "sustain256": test_sustained("sustain256");
+      "sustain32": test_sustained("sustain32");
+      "registers": test_registers();
+      "layers": test_layers();
+      "outliers": test_cases("outliers", 3);
+      "boundary": test_cases("boundary", 2);
+      "resets": test_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
