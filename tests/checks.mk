@@ -1,0 +1,53 @@
+# SIMULATOR
+ifndef simulate
+include tools/sim.mk
+endif
+
+BUILD ?= build
+PYTHON ?= python3
+CHECKS_DIR ?= $(BUILD)/checks
+
+.PHONY: latency xprop
+
+# BLOCK FILE LIST
+# The design description's list, then the behavioural models of the macros and the clock gate.
+$(CHECKS_DIR)/epi_top.f: designs/epi_top.json $(wildcard models/*.v)
+	@mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
+	printf '%s\n' $(sort $(wildcard models/*.v)) >> $@
+
+# A run passes only when the simulator exits cleanly and the testbench reports no failure.
+# $(call run_check,FILE_LIST,TOP,PLUSARGS,LOG)
+run_check = $(call simulate,$(1),$(2),$(3)) > $(4) 2>&1; status=$$?; \
+	grep -E '^(FAIL|FIGURE|ERROR|layer|port|token|clk|reg_clk| +[0-9]+ cycles)|passed|error' $(4); \
+	test $$status -eq 0 && grep -qE '^[0-9]+ passed, 0 failed$$' $(4)
+
+# LATENCY
+# Port register to staging write and the token-scale loop, measured inside the slices.
+LATENCY_DIR := $(CHECKS_DIR)/latency
+LATENCY_PLUSARGS ?=
+LATENCY_SOURCES := tests/latency/latency_pkg.sv tests/latency/latency_probe.sv tests/latency/latency_tb.sv
+
+$(LATENCY_DIR)/layers.txt: tests/latency/gen_layers.py model/epi_arith.py model/epi_model.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/latency/gen_layers.py --out $(@D)
+
+$(LATENCY_DIR)/latency.f: $(CHECKS_DIR)/epi_top.f
+	@mkdir -p $(@D)
+	cat $< > $@
+	printf '%s\n' $(LATENCY_SOURCES) >> $@
+
+latency: $(LATENCY_DIR)/layers.txt $(LATENCY_DIR)/latency.f
+	@$(call run_check,$(LATENCY_DIR)/latency.f,latency_tb,+layers=$(LATENCY_DIR)/layers.txt $(LATENCY_PLUSARGS),$(LATENCY_DIR)/sim.log)
+
+# CONTROL OUTPUTS AFTER RESET
+XPROP_DIR := $(CHECKS_DIR)/xprop
+XPROP_PLUSARGS ?=
+
+$(XPROP_DIR)/xprop.f: $(CHECKS_DIR)/epi_top.f
+	@mkdir -p $(@D)
+	cat $< > $@
+	printf '%s\n' tests/xprop/xprop_tb.sv >> $@
+
+xprop: $(XPROP_DIR)/xprop.f
+	@$(call run_check,$(XPROP_DIR)/xprop.f,xprop_tb,$(XPROP_PLUSARGS),$(XPROP_DIR)/sim.log)
