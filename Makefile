@@ -8,6 +8,7 @@ $(shell if [ -L $(BUILD) ]; then mkdir -p "$$(readlink -f $(BUILD))"; else mkdir
 endif
 
 include tools/tools.mk
+include tests/checks.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-slice synth-top cells cells-layout dont-use clean-synth FORCE
@@ -107,3 +108,27 @@ $(TOP_OUT)/cell_report.txt: $(TOP_OUT)/2_place.def $(DONT_USE) scripts/cell_repo
 
 cells-layout: $(SLICE_OUT)/cell_report.txt $(TOP_OUT)/cell_report.txt
 endif
+
+# CONTINUOUS INTEGRATION
+# Unit and own checks, the sign-off bench with mutants at both levels, the flow at full
+# size as far as it goes, the early sign-off of each placed level and the floorplan check.
+SIGNOFF ?= signoff
+CI_LEVELS := epi_slice epi_top
+
+.PHONY: ci ci-tests ci-units ci-bench ci-layout ci-early
+
+ci: ci-tests ci-units ci-bench ci-layout ci-early
+
+ci-tests:
+	$(PYTHON) -m pytest -q tests
+
+ci-units: lane-test slice-test latency xprop
+
+ci-bench:
+	$(foreach level,$(CI_LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench,mutants &&) true
+
+ci-layout: synth cells layout-slice layout-views layout-top cells-layout check-floorplan
+
+ci-early: ci-layout
+	$(SIGNOFF) run signoff/epi_slice.toml --early $(SLICE_OUT)/2_place.def
+	$(SIGNOFF) run signoff/epi_top.toml --early $(TOP_OUT)/2_place.def

@@ -51,3 +51,27 @@ $(XPROP_DIR)/xprop.f: $(CHECKS_DIR)/epi_top.f
 
 xprop: $(XPROP_DIR)/xprop.f
 	@$(call run_check,$(XPROP_DIR)/xprop.f,xprop_tb,$(XPROP_PLUSARGS),$(XPROP_DIR)/sim.log)
+
+# UNIT TESTS
+# The lane against the arithmetic reference, and the slice with the top played by its bench.
+.PHONY: lane-test slice-test
+UNIT_DIR := $(CHECKS_DIR)/unit
+
+$(UNIT_DIR)/lane.f: tests/unit/lane/epi_lane_tb.f
+	@mkdir -p $(@D)
+	sed -e 's#^\.\./\.\./\.\./##' -e 's#^epi_lane_tb\.sv#tests/unit/lane/epi_lane_tb.sv#' $< > $@
+
+lane-test: $(UNIT_DIR)/lane.f
+	$(call simulate,$<,epi_lane_tb,) > $(UNIT_DIR)/lane.log 2>&1; status=$$?; tail -2 $(UNIT_DIR)/lane.log; \
+	test $$status -eq 0 && grep -q 'epi_lane_tb PASSED' $(UNIT_DIR)/lane.log
+
+$(UNIT_DIR)/slice_vectors/params.hex: tests/unit/slice/slice_vectors.py model/epi_arith.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/unit/slice/slice_vectors.py --slice-index 2 $(@D)
+
+slice-test: $(UNIT_DIR)/slice_vectors/params.hex
+	for gaps in 0 1; do \
+	  $(call simulate,tests/unit/slice/slice.f,slice_tb,+vectors=$(UNIT_DIR)/slice_vectors +gaps=$$gaps) > $(UNIT_DIR)/slice_$$gaps.log 2>&1; status=$$?; \
+	  tail -2 $(UNIT_DIR)/slice_$$gaps.log; \
+	  test $$status -eq 0 && grep -q 'PASS slice smoke' $(UNIT_DIR)/slice_$$gaps.log || exit 1; \
+	done
