@@ -56,7 +56,11 @@ granted in the layer at most
 * the beats in the layer (TOKENS/4 groups of 4 x N/L beats).
 
 So the array never holds more than 15 credits, never sends a beat whose group
-has no activations yet, and holds no credit at the end of a layer. The first
+has no activations yet, and holds no credit at the end of a layer. Full rate at the
+smallest N (two column blocks) assumes that the loader sends a group's five
+activation beats in consecutive cycles and that the array sends a beat in
+the cycle after it sees a credit; slower partners lower the rate there and
+only there. The first
 credits of a layer come one a cycle once the first group's activations are in
 the slices. A beat sent without a credit is taken, but sets
 ``ERROR.beat_without_credit``, and its result is undefined.
@@ -377,7 +381,13 @@ next start. A start is refused, with ``ERROR.start_refused`` set and nothing
 else changed, when N is not a multiple of 2L between 2L and 4096, TOKENS is
 zero or not a multiple of 4, OUTLIERS is above 8, the block is not in state
 TABLES, or ``BANK`` names the bank whose exponents are still being streamed.
-An end outside a running layer sets ``ERROR.command_refused``. A write of 1
+An end outside state RUNNING, an end already pending included, sets
+``ERROR.command_refused``. ``STATUS[4]`` reads zero while no stream runs. If
+a layer ends while the previous layer's exponents are still streaming, its
+write-back runs at once and its stream follows the running one; while both
+wait, a start on either bank is refused. A layer is finished only by all
+of its groups: END waits for every beat and activation beat of the layer,
+and only ``rst_n`` abandons a layer. A write of 1
 to both bits of ``COMMAND`` counts as a start only.
 
 Layer sequence
