@@ -382,3 +382,92 @@ Clock gates are integrated clock gates behind ``epi_clock_gate``, with the test
 enable on ``scan_en``. They gate the lane stages when no beat is in them, the
 gather registers, the table and configuration registers, the statistics and
 exponent units and the register block.
+
+Physical plan
+-------------
+
+The layout scripts compute the outline from the netlist, so the figures
+below are those of the first placement and move with the cell count.
+
+Slice
+~~~~~
+
+* Height 856 rows (231.12 um). A lane's SRAM column is 42 um (256x32 column
+  words, nearest the north edge) + 84 um (256x128 outlier weights) + 84 um
+  (256x128 staging) = 210 um, flush with the north edge, which leaves 78 rows
+  (21.12 um) at the south edge for slice control and the south interface.
+  Every SRAM origin is a multiple of 48 nm, so the M4 pins sit on M4 tracks.
+* Width from the area: (12,640 um2 of SRAM + the scan netlist's cells +
+  about ten taps a row) / 0.63. The first netlist has 7,511 um2 of cells after
+  the scan swap, which gives 2,596 sites (140.184 um) where the first
+  estimate of 10,000 um2 gave 158 um. The placed utilization is then 63.2%.
+* The SRAM columns of lanes 0 and 3 are flush with the west and east edges,
+  and those of lanes 1 and 2 stand back to back in the middle, each turned
+  so that its pins (left edge, M4) face its lane's logic. Each pair of lanes
+  shares a channel of (W - 4 x 16.72 um)/2 = 36.65 um.
+* Rows stop 1.0 um (x) and 0.54 um (y) from each SRAM. In front of the pins a
+  soft placement blockage leaves one M5 track for every four signal pins:
+  3.2 um for a 256x128 (267 pins) and 1.0 um for a 256x32.
+* The partial-sum pins of lane i lie on the north edge above lane i; every
+  other port, ``clk`` at the middle and the eight scan chains in eighths,
+  lies on the south edge. Pins are on M5.
+* Signals route on M2 to M6 (the clock on M4 to M6). The grid has M1 and M2
+  rails, M5 straps (0.12 um at 5.4 um) over the rows and SRAMs, joined to the
+  SRAMs' M4 pins, and M6 straps (0.288 um at 5.4 um) that are the slice's
+  supply pins.
+
+Top
+~~~
+
+* Width 2.052 um + 4 W + 3 x 9.99 um + 2.052 um and height 4.86 um (north
+  strip, 18 rows) + 231.12 um (slices) + 100.17 um (band), which is 594.81 x
+  336.15 um for W = 140.184 um. The slices stand at x = 2.052 + k (W + 9.99)
+  um, so the channels between them are 9.99 um.
+* The band holds the four 256x256 statistics SRAMs along the south edge, the
+  two 128x64 list SRAMs at the west end, the register block at the east end
+  and the token-scale unit in the middle.
+* Signals route on M2 to M7 (the clock on M4 to M7). The M7 track grid starts
+  at x = 0.016 um with a pitch of 0.064 um; every third track (x = 0.144 +
+  0.192 k um) carries a routing blockage one wire wide over the full height,
+  so the chip's buses own those tracks.
+* The grid has M1 and M2 rails, M5 and M6 straps, M7 straps one track wide on
+  free tracks, M8 straps (0.288 um at 5.4 um) exactly over the slices' M6
+  pin straps and joined to them by V6 and V7 stacks on free M7 tracks, and
+  M9 straps (1.6 um at 25 um) that are the top's supply pins.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice has 870 - 25 = 845 ps for every path across its edge. Port delays
+count from the mean clock arrival at the registers, and the top's tree
+balances its interface registers to the slice's insertion delay, so the
+split needs no allowance for skew beyond the uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice port
+     - budget
+     - derivation
+   * - ``north_psum_valid``, ``north_psum_data``
+     - 400 ps in
+     - 350 ps outside the block, 50 ps for the north strip's buffers
+   * - other inputs
+     - 300 ps in
+     - top register (about 90 ps) and the buffered wire from the band (about
+       150 ps), 60 ps for derates and repair
+   * - outputs
+     - 350 ps out
+     - wire to the top register beside the slice (about 150 ps), its setup
+       (about 30 ps) and margin
+
+Power
+~~~~~
+
+Static drop is 3% per rail in total, 0.5% in the slice from its M6 pins and
+2.5% at the top. The top is fed from the chip's power bumps, an interleaved
+VDD and VSS array at 50 um or less per rail, with feed points spread over
+each bump's pad on the M9 straps beneath it. SRAM power for the analysis is
+2.5 mW (256x128), 1.0 mW (256x32), 4.0 mW (256x256) and 0.8 mW (128x64).
+The SRAM views are typical only, so every SRAM timing and power figure is an
+estimate and carries a 10% derate.
