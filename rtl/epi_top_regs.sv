@@ -43,6 +43,11 @@ module epi_top_regs
 );
 
   logic request_seen;
+  logic capture;
+  logic captured;
+  logic core_write;
+  logic [15:0] core_addr;
+  logic [31:0] core_wdata;
   logic start_access;
   logic write_access;
   logic stat_access;
@@ -64,11 +69,32 @@ module epi_top_regs
   );
 
   // HANDSHAKE
-  // The held fields are stable while the request level is up, so the core reads them directly
-  assign start_access = request_seen & register_side_up & ~acknowledge_level & ~stat_read;
-  assign write_access = start_access & held_write;
-  assign stat_access = start_access & ~held_write & (held_addr == REG_STAT_DATA);
+  // The held fields are stable while the request level is up. The core copies them once
+  // the synchronized request is seen and decodes only its copy, so the crossing ends at
+  // these registers.
+  assign capture = request_seen & register_side_up & ~acknowledge_level & ~captured & ~stat_read;
+  assign start_access = captured & ~stat_read;
+  assign write_access = start_access & core_write;
+  assign stat_access = start_access & ~core_write & (core_addr == REG_STAT_DATA);
   assign answer_ready = (start_access & ~stat_access) | (stat_read & stat_done);
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      core_write <= held_write;
+      core_addr <= held_addr;
+      core_wdata <= held_wdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      captured <= 1'b0;
+    end else if (capture) begin
+      captured <= 1'b1;
+    end else if (answer_ready) begin
+      captured <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -94,13 +120,13 @@ module epi_top_regs
       command_start <= 1'b0;
       command_end <= 1'b0;
     end else begin
-      command_start <= write_access & (held_addr == REG_COMMAND) & held_wdata[0];
-      command_end <= write_access & (held_addr == REG_COMMAND) & held_wdata[1] & ~held_wdata[0];
+      command_start <= write_access & (core_addr == REG_COMMAND) & core_wdata[0];
+      command_end <= write_access & (core_addr == REG_COMMAND) & core_wdata[1] & ~core_wdata[0];
     end
   end
 
   // CONFIGURATION
-  assign config_write = write_access & (held_addr >= REG_COLUMNS) & (held_addr <= REG_STAT_INDEX);
+  assign config_write = write_access & (core_addr >= REG_COLUMNS) & (core_addr <= REG_STAT_INDEX);
 
   epi_clock_gate u_config_gate (
     .clk(clk),
@@ -120,27 +146,27 @@ module epi_top_regs
       stat_channel <= '0;
       stat_bank <= 1'b0;
     end else begin
-      if (held_addr == REG_COLUMNS) begin
-        columns <= held_wdata[12:0];
+      if (core_addr == REG_COLUMNS) begin
+        columns <= core_wdata[12:0];
       end
-      if (held_addr == REG_TOKENS) begin
-        tokens <= held_wdata[15:0];
+      if (core_addr == REG_TOKENS) begin
+        tokens <= core_wdata[15:0];
       end
-      if (held_addr == REG_OUTLIERS) begin
-        outliers <= held_wdata[3:0];
+      if (core_addr == REG_OUTLIERS) begin
+        outliers <= core_wdata[3:0];
       end
-      if (held_addr == REG_LAYER) begin
-        layer <= held_wdata[6:0];
+      if (core_addr == REG_LAYER) begin
+        layer <= core_wdata[6:0];
       end
-      if (held_addr == REG_BANK) begin
-        bank <= held_wdata[0];
+      if (core_addr == REG_BANK) begin
+        bank <= core_wdata[0];
       end
-      if (held_addr == REG_ALPHA) begin
-        alpha <= held_wdata[8:0];
+      if (core_addr == REG_ALPHA) begin
+        alpha <= core_wdata[8:0];
       end
-      if (held_addr == REG_STAT_INDEX) begin
-        stat_channel <= held_wdata[11:0];
-        stat_bank <= held_wdata[12];
+      if (core_addr == REG_STAT_INDEX) begin
+        stat_channel <= core_wdata[11:0];
+        stat_bank <= core_wdata[12];
       end
     end
   end
@@ -151,7 +177,7 @@ module epi_top_regs
   assign error_raised[ERR_START_REFUSED] = error_start_refused;
   assign error_raised[ERR_BEAT_WITHOUT_CREDIT] = error_beat_without_credit;
   assign error_raised[ERR_COMMAND] = error_command_refused;
-  assign error_cleared = (write_access & (held_addr == REG_ERROR)) ? held_wdata[3:0] : 4'b0;
+  assign error_cleared = (write_access & (core_addr == REG_ERROR)) ? core_wdata[3:0] : 4'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,7 +189,7 @@ module epi_top_regs
 
   // READ DATA
   always_comb begin
-    case (held_addr)
+    case (core_addr)
       REG_ID: read_value = ID_VALUE;
       REG_STATUS: read_value = {26'b0, status};
       REG_ERROR: read_value = {28'b0, error};
@@ -183,7 +209,7 @@ module epi_top_regs
   always_comb begin
     if (stat_read) begin
       answer_value = stat_data;
-    end else if (held_write) begin
+    end else if (core_write) begin
       answer_value = '0;
     end else begin
       answer_value = read_value;
