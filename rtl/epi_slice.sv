@@ -53,11 +53,11 @@ module epi_slice
 );
 
   // control
-  logic beat_take;
-  logic beat_first;
-  logic [1:0] beat_token;
-  logic beat_group;
   logic port_valid;
+  logic [1:0] next_token;
+  logic next_group;
+  logic block_swap;
+  logic start_load;
   logic column_read;
   logic column_write;
   logic column_load;
@@ -128,11 +128,11 @@ module epi_slice
     .wb_valid(wb_valid),
     .wb_index(wb_index),
     .wb_exp(wb_exp),
-    .beat_take(beat_take),
-    .beat_first(beat_first),
-    .beat_token(beat_token),
-    .beat_group(beat_group),
     .port_valid(port_valid),
+    .next_token(next_token),
+    .next_group(next_group),
+    .block_swap(block_swap),
+    .start_load(start_load),
     .column_read(column_read),
     .column_write(column_write),
     .column_load(column_load),
@@ -162,8 +162,8 @@ module epi_slice
     .oact_valid(oact_valid),
     .oact_beat(oact_beat),
     .oact_data(oact_data),
-    .beat_group(beat_group),
-    .beat_token(beat_token),
+    .next_group(next_group),
+    .next_token(next_token),
     .token_acts(token_acts),
     .token_scale(token_scale)
   );
@@ -182,8 +182,8 @@ module epi_slice
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
-      .beat_take(beat_take),
-      .beat_first(beat_first),
+      .block_swap(block_swap),
+      .start_load(start_load),
       .psum(north_psum_data[PSUM_W*lane +: PSUM_W]),
       .acts(token_acts),
       .scale(token_scale),

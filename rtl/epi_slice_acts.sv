@@ -10,8 +10,8 @@ module epi_slice_acts
   input  logic [2:0] oact_beat,
   input  logic [127:0] oact_data,
 
-  input  logic beat_group,
-  input  logic [1:0] beat_token,
+  input  logic next_group,
+  input  logic [1:0] next_token,
 
   output logic [127:0] token_acts,
   output logic [15:0] token_scale
@@ -64,7 +64,7 @@ module epi_slice_acts
   end
 
   // TOKEN SELECT
-  assign token_acts = stored_acts[beat_group][beat_token];
-  assign token_scale = stored_scale[beat_group][beat_token];
+  assign token_acts = stored_acts[next_group][next_token];
+  assign token_scale = stored_scale[next_group][next_token];
 
 endmodule

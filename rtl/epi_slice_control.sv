@@ -24,12 +24,12 @@ module epi_slice_control
   input  logic [7:0] wb_index,
   input  logic [8*LANES-1:0] wb_exp,
 
-  // BEAT INTAKE
-  output logic beat_take,
-  output logic beat_first,                    // token 0 of a block
-  output logic [1:0] beat_token,
-  output logic beat_group,                    // activation slot of the beat
+  // PORT REGISTER AND NEXT BEAT
   output logic port_valid,
+  output logic [1:0] next_token,              // token of the next beat to arrive
+  output logic next_group,                    // its activation slot
+  output logic block_swap,                    // current column word and weights move to the next block
+  output logic start_load,                    // block 0 goes straight from the read data to the current block
 
   // COLUMN AND WEIGHT MEMORIES
   output logic column_read,
@@ -68,6 +68,9 @@ module epi_slice_control
   logic [OUTLIERS-1:0] olist_valid_q;
   logic [12*OUTLIERS-1:0] olist_index_q;
 
+  logic start_q;
+  logic start_load_q;
+
   logic [1:0] token_q;
   logic [7:0] block_q;
   logic group_q;
@@ -76,10 +79,9 @@ module epi_slice_control
   logic [7:0] fetch_block;
 
   logic [DEPTH:0] valid_q;
-  logic [DEPTH:0][1:0] token_tag_q;
-  logic [DEPTH:0][7:0] block_tag_q;
-  logic [DEPTH:0] last_tag_q;
-  logic port_first_q;
+  logic [DEPTH:1][1:0] token_tag_q;
+  logic [DEPTH:1][7:0] block_tag_q;
+  logic [DEPTH:1] last_tag_q;
 
   logic table_valid_q;
   logic table_weight_q;
@@ -93,16 +95,33 @@ module epi_slice_control
   logic [8*LANES-1:0] writeback_exp_q;
 
   logic fetch;
+  logic fetch_q;
   logic table_column;
   logic table_weights;
   logic column_read_q;
   logic weight_read_q;
   logic [7:0] memory_addr_q;
 
+  // START
+  // lyr_start goes into this register alone. Block 0 is read in the cycle after, and its
+  // data goes straight into the current block, in time for a beat two cycles after
+  // lyr_start.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_q <= 1'b0;
+      start_load_q <= 1'b0;
+    end else begin
+      start_q <= lyr_start;
+      start_load_q <= start_q;
+    end
+  end
+
+  assign start_load = start_load_q;
+
   // CONFIGURATION REGISTERS
   epi_clock_gate u_config_gate (
     .clk(clk),
-    .enable(lyr_start | ~rst_n),
+    .enable(start_q | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(config_clk)
   );
@@ -127,16 +146,31 @@ module epi_slice_control
   assign olist_valid = olist_valid_q;
   assign olist_index = olist_index_q;
 
+  // PORT REGISTER VALID
+  // north_psum_valid arrives late from the north strip and goes into this flop alone.
+  // Everything else works from the registered valid and the counters.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+    end else begin
+      valid_q <= {valid_q[DEPTH-1:0], north_psum_valid};
+    end
+  end
+
+  assign port_valid = valid_q[0];
+
   // BEAT COUNTERS
+  // The counters give the position of the beat in the port register, and advance as it
+  // leaves.
   assign block_end = (token_q == 2'd3);
   assign group_end = block_end & (block_q == last_block_q);
   assign fetch_block = (block_q == last_block_q) ? 8'd0 : block_q + 8'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || lyr_start) begin
+    if (!rst_n || start_q) begin
       token_q <= '0;
       block_q <= '0;
-    end else if (north_psum_valid) begin
+    end else if (valid_q[0]) begin
       token_q <= token_q + 2'd1;
       if (group_end) begin
         block_q <= '0;
@@ -151,38 +185,26 @@ module epi_slice_control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_q <= 1'b0;
-    end else if (north_psum_valid && group_end) begin
+    end else if (valid_q[0] && group_end) begin
       group_q <= ~group_q;
     end
   end
 
-  assign beat_take = north_psum_valid;
-  assign beat_first = (token_q == 2'd0);
-  assign beat_token = token_q;
-  assign beat_group = group_q;
+  // NEXT BEAT
+  // The token copy beside each lane loads in every cycle for the next beat to arrive, and
+  // the current block moves on at the edge after a block's last token.
+  assign next_token = token_q + 2'(valid_q[0]);
+  assign next_group = group_q ^ (valid_q[0] & group_end);
+  assign block_swap = valid_q[0] & block_end;
 
-  // PORT REGISTER TAGS AND STAGE PIPELINE
+  // STAGE TAGS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_q <= '0;
-    end else begin
-      valid_q <= {valid_q[DEPTH-1:0], north_psum_valid};
+    if (valid_q[0]) begin
+      token_tag_q[1] <= token_q;
+      block_tag_q[1] <= block_q;
+      last_tag_q[1] <= group_end;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (north_psum_valid) begin
-      port_first_q <= (token_q == 2'd0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (north_psum_valid) begin
-      token_tag_q[0] <= token_q;
-      block_tag_q[0] <= block_q;
-      last_tag_q[0] <= group_end;
-    end
-    for (int stage = 1; stage <= DEPTH; stage++) begin
+    for (int stage = 2; stage <= DEPTH; stage++) begin
       if (valid_q[stage-1]) begin
         token_tag_q[stage] <= token_tag_q[stage-1];
         block_tag_q[stage] <= block_tag_q[stage-1];
@@ -191,7 +213,6 @@ module epi_slice_control
     end
   end
 
-  assign port_valid = valid_q[0];
   assign s5_block = block_tag_q[DEPTH-1];
   assign s6_valid = valid_q[DEPTH];
   assign s6_token = token_tag_q[DEPTH];
@@ -254,10 +275,11 @@ module epi_slice_control
   assign writeback_select = writeback_select_q;
 
   // MEMORY PORTS
-  // The address comes straight from a register. It falls back to block 0
-  // when idle, which the read in the cycle of lyr_start uses, so that a beat
-  // can follow two cycles later. A write-back holds its index until its
-  // write. Writes take the port first.
+  // The address comes straight from a register. While the port register holds the first
+  // token of a block, the address of the next block is set up, and its words are in the
+  // next registers three edges later, in time for the swap after the block's last token.
+  // The address falls back to block 0 when idle, for the read after lyr_start. A
+  // write-back holds its index until its write. Writes take the port first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       memory_addr_q <= '0;
@@ -267,16 +289,24 @@ module epi_slice_control
       memory_addr_q <= wb_index;
     end else if (writeback_read_q || writeback_wait_q) begin
       memory_addr_q <= memory_addr_q;
-    end else if (north_psum_valid && token_q == 2'd0) begin
+    end else if (valid_q[0] && token_q == 2'd0) begin
       memory_addr_q <= fetch_block;
     end else begin
       memory_addr_q <= '0;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_q <= 1'b0;
+    end else begin
+      fetch_q <= valid_q[0] & (token_q == 2'd0);
+    end
+  end
+
   assign memory_addr = memory_addr_q;
 
-  assign fetch = lyr_start | (valid_q[0] & port_first_q);
+  assign fetch = start_q | fetch_q;
   assign table_column = table_valid_q & ~table_weight_q;
   assign table_weights = table_valid_q & table_weight_q;
 

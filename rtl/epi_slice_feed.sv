@@ -6,8 +6,8 @@ module epi_slice_feed
   input  logic rst_n,
   input  logic scan_en,
 
-  input  logic beat_take,
-  input  logic beat_first,
+  input  logic block_swap,
+  input  logic start_load,
   input  logic [31:0] psum,
   input  logic [127:0] acts,
   input  logic [15:0] scale,
@@ -36,7 +36,6 @@ module epi_slice_feed
   logic column_clk;
   logic weight_clk;
   logic block_clk;
-  logic beat_clk;
 
   logic [31:0] column_rdata;
   logic [127:0] weight_rdata;
@@ -105,30 +104,25 @@ module epi_slice_feed
     weights_next_q <= weight_rdata;
   end
 
-  // BLOCK REGISTERS
+  // CURRENT BLOCK
+  // At start, block 0 loads from the read data at the same edge as the next registers,
+  // because the first beat of a layer can enter the port register at that edge.
   epi_clock_gate u_block_gate (
     .clk(clk),
-    .enable((beat_take & beat_first) | ~rst_n),
+    .enable(block_swap | start_load | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(block_clk)
   );
 
   always_ff @(posedge block_clk) begin
-    column_q <= column_next_q;
-    weights_q <= weights_next_q;
+    column_q <= start_load ? column_rdata : column_next_q;
+    weights_q <= start_load ? weight_rdata : weights_next_q;
   end
 
   // PORT REGISTER AND TOKEN COPY
-  // A gate keeps the beat valid, which arrives late from the north strip,
-  // off the load enables of these registers.
-  epi_clock_gate u_beat_gate (
-    .clk(clk),
-    .enable(beat_take | ~rst_n),
-    .test_enable(scan_en),
-    .gated_clk(beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
+  // Both load in every cycle, so the late beat valid reaches no enable here. The token
+  // copy always holds the next beat's activations and input scale.
+  always_ff @(posedge clk) begin
     psum_q <= psum;
     acts_q <= acts;
     scale_q <= scale;
