@@ -542,7 +542,9 @@ from a top register with the same depth for every slice.
    * - ``lyr_start``
      - in
      - 1
-     - one-cycle pulse; the ``cfg_*`` inputs hold from it to the next
+     - one-cycle pulse; the ``cfg_*`` inputs hold from it to the next and
+       are sampled in the cycle after it; the first beat of the layer comes
+       at least two cycles after it
    * - ``cfg_blocks``
      - in
      - 9
