@@ -254,6 +254,8 @@ def case_outliers():
     none = Layer(64, 8, outliers=0, layer=0, bank=0, alpha=128, seed=21)
     none.full_tables([])
     none.random_stimulus(hashed=False)
+    none.scales[5] = 0x0000                          # zero scale without side terms gives zero
+    none.scales[6] = 0x0001                          # subnormal scale counts as zero
 
     full = plain_layer(32, 8, outliers=8, layer=1, bank=1, alpha=96, seed=22, listed=8, hashed=False)
 
@@ -269,7 +271,7 @@ def case_outliers():
 
 
 def case_boundary():
-    """Special values at N = 32, then N = 4096 with list 127."""
+    """Special values at N = 32, N = 4096 with list 127, then special values spread over every lane."""
     rng = random.Random(31)
     columns = 32
     item = Layer(columns, 12, outliers=8, layer=126, bank=0, alpha=256, seed=31)
@@ -333,10 +335,98 @@ def case_boundary():
     wide_maxima = wide.random_maxima()
     wide_maxima[4095] = 0x7F80
     wide.weight_maxima(wide_maxima)
-    wide.outlier_list(127, [4095, 0, 2048, 17, EMPTY, 1000])
+    wide.outlier_list(127, [4095, 0, 2048, 17, EMPTY, 1000, 0xFC0, 0x7FF])
     wide.random_stimulus(hashed=True)
     wide.stats_to_check(8)
-    return [item, wide]
+    return [item, wide, case_specials(), case_smoothing(), case_cancellation(), case_ties()]
+
+
+def case_specials():
+    """Infinity and NaN at every outlier position in every lane, a zero scale and zero partial sums."""
+    columns = 256
+    item = Layer(columns, 12, outliers=8, layer=120, bank=0, alpha=128, seed=33)
+    rng = item.rng
+    item.column_words(item.random_columns(exclude=0.0))
+    weights = item.random_weights()
+    for column in range(columns // 2, columns):
+        block, lane = divmod(column, LANES)
+        weights[column][(block + lane) % 8] = 0x7F80 if column % 2 else 0xFFC1
+    item.weights(weights)
+    item.weight_maxima(item.random_maxima())
+    item.outlier_list(120, [3, 100, 250, 17])
+    item.random_stimulus(hashed=False)
+    for token in range(8):
+        item.activations[token][token] = 0xFF80 if token % 2 else 0x7FD3
+    item.scales[8] = 0x0000                          # side terms alone
+    item.psums[9] = [0] * columns                    # zero main term beside inexact side terms
+    item.psums[10] = [rng.choice([-3, -2, -1, 1, 2, 3]) for _ in range(columns)]
+    item.stats_to_check(6)
+    return item
+
+
+def case_smoothing():
+    """Column exponents that saturate and flush the smoothed value in every lane."""
+    columns = 64
+    item = Layer(columns, 8, outliers=4, layer=121, bank=1, alpha=128, seed=34)
+    rng = item.rng
+    words = item.random_columns(exclude=0.0)
+    for column in range(columns):
+        block = column // LANES
+        exponent = [-127, 127, rng.randint(-40, -20), rng.randint(20, 40)][block]
+        words[column] = (words[column] & ~(0xFF << 16)) | ((exponent & 0xFF) << 16)
+    item.column_words(words)
+    item.weights(item.random_weights())
+    item.weight_maxima(item.random_maxima())
+    item.outlier_list(121, [])
+    item.random_stimulus(hashed=False)
+    return item
+
+
+def case_ties():
+    """Side terms that sum to an exact rounding tie (1 + 2^-8), beside main terms that are zero.
+
+    Any sticky bit leaking from a zero main term rounds the tie up, which the outlier beats show.
+    """
+    columns = 32
+    tokens = 8
+    item = Layer(columns, tokens, outliers=2, layer=123, bank=1, alpha=128, seed=36)
+    rng = item.rng
+    words = [column_word(0x0000) for _ in range(LANES)]
+    words += [column_word(bf16(rng, 111, 113, negative=0.0)) for _ in range(LANES)]
+    item.column_words(words)
+    item.weights([[0x3F80, 0x3F80] + [bf16(rng, 124, 131) for _ in range(6)] for _ in range(columns)])
+    item.weight_maxima(item.random_maxima())
+    item.outlier_list(123, [0, 3, 7, 12, 16, 19, 25, 31])
+    item.activations = [[0x3F80, 0x3B80] + [bf16(rng, 118, 134) for _ in range(6)] for _ in range(tokens)]
+    item.scales = [bf16(rng, 118, 126, negative=0.0) for _ in range(4)] + [0x0000, 0x0001, 0x0000, 0x8000]
+    item.psums = [[rng.choice([-1, 1]) * rng.randint(1 << 20, 1 << 30) for _ in range(columns)]
+                  for _ in range(tokens)]
+    item.psum_file = True
+    item.stats_to_check(4)
+    return item
+
+
+def case_cancellation():
+    """Nine terms of nearly equal exponents and random signs, so sums cancel to any width."""
+    columns = 64
+    tokens = 16
+    item = Layer(columns, tokens, outliers=8, layer=122, bank=0, alpha=64, seed=35)
+    rng = item.rng
+
+    def near(low, high):
+        return (rng.randint(0, 1) << 15) | (rng.randint(low, high) << 7) | rng.randint(0, 127)
+
+    item.column_words([column_word(near(110, 112)) for _ in range(columns)])
+    item.weights([[near(126, 128) for _ in range(8)] for _ in range(columns)])
+    item.weight_maxima(item.random_maxima())
+    item.outlier_list(122, [1, 62])
+    item.activations = [[near(127, 128) for _ in range(8)] for _ in range(tokens)]
+    item.scales = [0x3F80 | rng.randint(0, 127) for _ in range(tokens)]
+    item.psums = [[rng.choice([-1, 1]) * rng.randint(1 << 14, 1 << 19) for _ in range(columns)]
+                  for _ in range(tokens)]
+    item.psum_file = True
+    item.stats_to_check(6)
+    return item
 
 
 def case_resets():
@@ -353,7 +443,11 @@ def main():
     write_case("resets", case_resets())
     write_case("sustain32", [plain_layer(32, 128, seed=51, listed=4)])
     write_case("sustain256", [plain_layer(256, 64, seed=52, listed=6)])
-    write_case("workload", [plain_layer(4096, 64, seed=53, listed=8)])
+    workload = Layer(4096, 64, outliers=8, layer=0, bank=0, alpha=128, seed=53)
+    workload.full_tables([0x555, 0xAAA, 0xF0F, 0x0F0, 0xCCC, 0x333, 0x03F, 0x800])
+    workload.random_stimulus()
+    workload.stats_to_check()
+    write_case("workload", [workload])
 
 
 if __name__ == "__main__":

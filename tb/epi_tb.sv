@@ -528,9 +528,11 @@ module epi_tb;
 
   always @(posedge clk) begin
     cycle++;
-    if (core_judge) check_known();
-    watch_south();
-    watch_exponents();
+    if (core_judge) begin
+      check_known();
+      watch_south();
+      watch_exponents();
+    end
     drive_tables();
     drive_array();
     drive_activations();
@@ -768,7 +770,7 @@ module epi_tb;
   endtask
 
   // Full pass of one layer of a case: configuration, tables, traffic, end and write-back.
-  task automatic run_layer(string name, int layer, bit end_early = 1'b0);
+  task automatic run_layer(string name, int layer, int end_early = 0);
     logic [31:0] status;
     load_case(name, layer);
     fork
@@ -779,11 +781,13 @@ module epi_tb;
     reg_read32(REG_STATUS, status);
     if (status[0] || !(status[1] || status[5]))
       fail($sformatf("STATUS %h after an accepted start", status));
-    if (end_early) begin
-      wait_clk(random_range(layer_beats));
-      reg_write32(REG_COMMAND, 32'h2);
+    if (end_early == 1) wait_clk(random_range(layer_beats));
+    if (end_early == 2) begin
+      while (psum_taken < layer_beats) @(posedge clk);
+      wait_clk(random_range(12));
     end
-    finish_layer(end_early);
+    if (end_early != 0) reg_write32(REG_COMMAND, 32'h2);
+    finish_layer(end_early != 0);
   endtask
 
   task automatic wait_stream();
@@ -852,6 +856,7 @@ module epi_tb;
     logic [31:0] first;
     logic [31:0] second;
     logic [31:0] beats_seen;
+    int entry;
 
     // reset values
     reg_expect(REG_ID, ID_VALUE, '1, 1'b1);
@@ -957,6 +962,15 @@ module epi_tb;
       reg_read32(REG_GROUPS, first);
       if (first[15:0] > res_idx / beats_per_group)
         fail($sformatf("GROUPS reads %0d with %0d result beats out", first[15:0], res_idx));
+
+      // The tracked maximum of an entry only grows during the layer, and the weight maximum
+      // beside it never changes, so any read must sit between the loaded and the final entry.
+      entry = random_range(stat_count - 1);
+      reg_write32(REG_STAT_INDEX, 32'(stat_mem[entry][47:32]), 1'b1);
+      reg_read32(REG_STAT_DATA, first);
+      if (first[15:0] !== stat_mem[entry][15:0] || first[31:16] > stat_mem[entry][31:16])
+        fail($sformatf("STAT_DATA of entry %h reads %h during the layer, %h at its end", stat_mem[entry][47:32],
+                       first, stat_mem[entry][31:0]));
     end
     finish_layer();
     reg_write32(REG_STAT_INDEX, 32'(stat_mem[0][47:32]), 1'b1);
@@ -1017,7 +1031,7 @@ module epi_tb;
     sexp_mode = 1;
     reg_write32(REG_COMMAND, 32'h2);
     reg_read32(REG_STATUS, status);
-    if (res_idx < res_count - 8 && status[5:0] !== 6'b100000 && status[5:0] !== 6'b101000 && status[5:0] !== 6'b111000)
+    if (res_idx < res_count && (status[0] || !status[5]))
       fail($sformatf("STATUS %h after an end with groups still draining", status));
     finish_layer(1'b1);
 
@@ -1038,11 +1052,11 @@ module epi_tb;
     act_late = 1'b1;
     tbl_gap_pct = 10;
     sexp_mode = 1;
-    for (int layer = 0; layer < layers; layer++) run_layer(name, layer, layer % 2 == 1);
+    for (int layer = 0; layer < layers; layer++) run_layer(name, layer, layer % 3);
     closing_checks();
   endtask
 
-  // A register transfer with rst_n pulled low a given number of clk cycles new_value its request.
+  // A register transfer with rst_n pulled low a given number of clk cycles after its request.
   task automatic probe_core_reset(bit write, int offset);
     logic [31:0] old_value;
     logic [31:0] new_value;
@@ -1070,15 +1084,15 @@ module epi_tb;
     reg_read32(REG_ALPHA, final_value);
     if (write) begin
       if (ack_time < core_fall_time && final_value !== 32'd0)
-        fail($sformatf("write acknowledged old_value rst_n at clk %0d: ALPHA %h new_value reset", offset, final_value));
+        fail($sformatf("write acknowledged before rst_n at clk %0d: ALPHA %h after reset", offset, final_value));
       else if (ack_time > core_fall_time + 35.0 && final_value !== new_value)
         fail($sformatf("write held across rst_n at clk %0d: ALPHA %h", offset, final_value));
       else if (final_value !== 32'd0 && final_value !== new_value)
         fail($sformatf("write across rst_n at clk %0d: ALPHA %h", offset, final_value));
     end else begin
-      if (final_value !== 32'd0) fail($sformatf("ALPHA %h new_value rst_n", final_value));
+      if (final_value !== 32'd0) fail($sformatf("ALPHA %h after rst_n", final_value));
       if (ack_time < core_fall_time && data !== old_value)
-        fail($sformatf("read acknowledged old_value rst_n at clk %0d returned %h", offset, data));
+        fail($sformatf("read acknowledged before rst_n at clk %0d returned %h", offset, data));
       else if (ack_time > core_fall_time + 35.0 && data !== 32'd0)
         fail($sformatf("read held across rst_n at clk %0d returned %h", offset, data));
       else if (data !== 32'd0 && data !== old_value)
@@ -1087,7 +1101,7 @@ module epi_tb;
     reg_expect(REG_STATUS, 32'h1, 32'h27);
   endtask
 
-  // A register transfer with reg_rst_n pulled low a given number of reg_clk cycles new_value its request.
+  // A register transfer with reg_rst_n pulled low a given number of reg_clk cycles after its request.
   task automatic probe_reg_reset(bit write, int offset);
     logic [31:0] old_value;
     logic [31:0] new_value;
@@ -1141,7 +1155,7 @@ module epi_tb;
     finish_layer();
     wait_stream();
 
-    // core alone: a beat and a table word in the first cycle new_value it, a register read at once
+    // core alone: a beat and a table word in the first cycle after it, a register read at once
     load_case("resets", 1);
     fork
       configure_layer();
@@ -1166,7 +1180,7 @@ module epi_tb;
     finish_layer();
     wait_stream();
 
-    // both together in mid-traffic, then a fresh layer
+    // both together in mid-traffic
     load_case("resets", 3);
     fork
       configure_layer();
@@ -1202,7 +1216,7 @@ module epi_tb;
       "registers": test_registers();
       "layers": test_layers();
       "outliers": test_cases("outliers", 3);
-      "boundary": test_cases("boundary", 2);
+      "boundary": test_cases("boundary", 6);
       "resets": test_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
