@@ -1,0 +1,4 @@
+# LAYOUT TOOL
+LAYOUT_TOOL ?= laypnr
+LAYOUT_TOOL_VERSION := 0.25.0
+LAYOUT_RUN = $(LAYOUT_TOOL) -no_init -no_splash -exit
