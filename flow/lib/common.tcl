@@ -1,0 +1,128 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set site_name asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+
+proc dbu_per_micron {} {
+  return [[ord::get_db_tech] getDbUnitsPerMicron]
+}
+
+proc snap {value step} {
+  return [expr {round(floor($value / $step + 1e-6)) * $step}]
+}
+
+proc ports_matching {ports pattern} {
+  set found {}
+  foreach name $ports {
+    if {[regexp $pattern $name]} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+# LIBRARIES
+proc read_kit_libraries {corner macros} {
+  global platform_dir lib_dir
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macros {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      foreach file [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2?????.lib*]] {
+        if {[string match *250407* $file]} {
+          continue
+        }
+        read_liberty $file
+      }
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  # The macros have a typical view only; the constraints derate them.
+  foreach macro $macros {
+    read_liberty $lib_dir/$macro.lib
+  }
+}
+
+# The list comes from the approved cell list. Flops without a scan twin are barred on
+# top of it, and fractional drives stand in for the list where none has been written.
+proc apply_dont_use {} {
+  set cells {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
+  if {[info exists ::env(LAYOUT_DONT_USE)] && [file exists $::env(LAYOUT_DONT_USE)]} {
+    set cells {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+    set file [open $::env(LAYOUT_DONT_USE)]
+    foreach line [split [read $file] "\n"] {
+      set line [string trim $line]
+      if {$line ne "" && [string index $line 0] ne "#"} {
+        lappend cells $line
+      }
+    }
+    close $file
+  }
+  set barred {}
+  foreach cell $cells {
+    foreach lib_cell [get_lib_cells -quiet $cell] {
+      lappend barred $lib_cell
+    }
+  }
+  set_dont_use $barred
+}
+
+# RC
+proc set_kit_rc {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+}
+
+# RESULTS
+proc save_stage {out_dir name} {
+  set odb $out_dir/$name.odb
+  write_db $odb.part
+  write_def $out_dir/$name.def
+  file rename -force $odb.part $odb
+}
+
+proc report_stage {out_dir name} {
+  set report $out_dir/$name.rpt
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report
+  report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+  report_tns -digits 1 >> $report
+  report_wns -digits 1 >> $report
+  report_design_area >> $report
+
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set used 0.0
+  set macro_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set used [expr {$used + $area}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      incr cells
+    }
+  }
+  set um2 [expr {double([dbu_per_micron]) * [dbu_per_micron]}]
+  set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+  set file [open $out_dir/$name.metrics w]
+  puts $file "wns_ps [format %.1f [sta::worst_slack -max]]"
+  puts $file "tns_ps [format %.1f [sta::total_negative_slack -max]]"
+  puts $file "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
+  puts $file "instances $cells"
+  puts $file "macro_area_um2 [format %.1f [expr {$macro_area / $um2}]]"
+  puts $file "core_area_um2 [format %.1f [expr {[$core dx] * double([$core dy]) / $um2}]]"
+  puts $file "utilization_pct [format %.2f $utilization]"
+  close $file
+}
