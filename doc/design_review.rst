@@ -30,9 +30,11 @@ results or lose data, and major where a target would be missed.
        stages after the port register, the eighth value written straight
        from stage 6 (beat 0 at 14 cycles). A partial word is written by its
        first beat's 15th cycle and again when complete.
-     - Bench runs ``test=workload``, ``test=n256`` and ``test=n32``
-       (sustained) and ``test=gaps`` (random gaps in valid, late activation
-       beats); latency test ``tests/latency`` on every beat.
+     - Bench runs ``test=workload``, ``test=sustain256`` and
+       ``test=sustain32`` (16.000 beats in and out a cycle) and
+       ``test=small`` (random gaps in valid); latency check ``make latency``
+       on every beat of eight layers with gaps in valid and in the
+       activation stream (at most 15 cycles).
    * - R2
      - major
      - The outlier-weight SRAM (218 ps typical, 240 ps derated) drives the
@@ -40,7 +42,7 @@ results or lose data, and major where a target would be missed.
        rows 200 um away: about 967 ps against 870.
      - Column word and outlier weights read two beats ahead and registered;
        activations and input scales registered beside each lane.
-     - Placed timing of the slice at SS (runs/).
+     - Placed timing of the slice at SS, +28.3 ps (run record Placement 2).
    * - R3
      - major
      - Slices plus band fill a 662 x 331 um die exactly, leaving no room for
@@ -50,7 +52,7 @@ results or lose data, and major where a target would be missed.
        2 um edge margins; slice scan pins on the south edge, stitched in the
        band.
      - Floorplan check ``scripts/check_floorplan.py`` in CI (outline, strip,
-       channels, pin sides).
+       channels, pin sides, chains).
    * - R4
      - major
      - At N = 32 a group's results follow the previous group's with no gap,
@@ -77,8 +79,8 @@ results or lose data, and major where a target would be missed.
      - Handshake data registers have no reset; the core clears its
        acknowledge only after seeing the request low; no read side effects;
        the outcome of a reset in each phase is specified.
-     - Bench run ``test=reset_transfer`` (``rst_n`` and ``reg_rst_n`` in
-       each cycle of a register transfer).
+     - Bench run ``test=resets`` (``rst_n`` and ``reg_rst_n`` in each cycle
+       of a register transfer).
    * - R7
      - major
      - A synchronous reset never reaches flops behind a functional clock
@@ -86,8 +88,9 @@ results or lose data, and major where a target would be missed.
        reset.
      - Each functional clock gate takes its domain's synchronized reset into
        its enable; the minimum reset length counts it.
-     - Four-state reset simulation ``tests/xprop``; gate-level bench runs
-       from random starts.
+     - Reset check ``make xprop`` (four-state, no unknown control output
+       after both resets at their minimum length). Gate-level runs from
+       random starts are not run yet.
    * - R8
      - critical
      - After reset the array, holding 15 credits, sends beats while the

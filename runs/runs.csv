@@ -1,0 +1,8 @@
+run,date,rtl_commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,synth_area_um2,core_area_um2,utilization_pct,instances,record
+synth-1,2026-12-22,74d5f03,epi_slice,synthesis,,,,,,19341,,,47772,runs/synthesis-1.rst
+synth-1,2026-12-22,74d5f03,epi_top,synthesis,,,,,,15368,,,25606,runs/synthesis-1.rst
+place-1,2026-12-22,77fb2f0,epi_slice,placement,30.7,0.0,-9.7,1,,,32649,63.23,54508,runs/placement-1.rst
+place-1,2026-12-22,77fb2f0,epi_top,placement,-52.3,-144.3,19.9,12182,,,201398,73.32,41833,runs/placement-1.rst
+place-2,2026-12-22,8f4f859,epi_slice,placement,28.3,0.0,-9.6,,,19464,32874,63.24,55160,runs/placement-2.rst
+place-2,2026-12-22,8f4f859,epi_top,placement,29.4,0.0,-3.6,,,15447,202705,73.37,41811,runs/placement-2.rst
+cts-1,2026-12-22,8f4f859,epi_slice,clock tree,15.7,0.0,10.1,,,,32874,64.08,57277,runs/placement-2.rst
