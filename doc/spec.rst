@@ -398,9 +398,10 @@ Slice
   (21.12 um) at the south edge for slice control and the south interface.
   Every SRAM origin is a multiple of 48 nm, so the M4 pins sit on M4 tracks.
 * Width from the area: (12,640 um2 of SRAM + the scan netlist's cells +
-  about ten taps a row) / 0.63. The first netlist has 7,511 um2 of cells after
-  the scan swap, which gives 2,596 sites (140.184 um) where the first
-  estimate of 10,000 um2 gave 158 um. The placed utilization is then 63.2%.
+  about ten taps a row) / 0.63. The netlist of the first placements has
+  about 7,800 um2 of cells after the scan swap, which gives 142.236 um where
+  the first estimate of 10,000 um2 gave 158 um. The placed utilization is
+  then 63.2%.
 * The SRAM columns of lanes 0 and 3 are flush with the west and east edges,
   and those of lanes 1 and 2 stand back to back in the middle, each turned
   so that its pins (left edge, M4) face its lane's logic. Each pair of lanes
@@ -420,9 +421,14 @@ Top
 ~~~
 
 * Width 2.052 um + 4 W + 3 x 9.99 um + 2.052 um and height 4.86 um (north
-  strip, 18 rows) + 231.12 um (slices) + 100.17 um (band), which is 594.81 x
-  336.15 um for W = 140.184 um. The slices stand at x = 2.052 + k (W + 9.99)
-  um, so the channels between them are 9.99 um.
+  strip, 18 rows) + 231.12 um (slices) + 120.15 um (band), which is 603.018
+  x 356.13 um for W = 142.236 um (1.69:1). The slices stand at x = 2.052 +
+  k (W + 9.99) um, so the channels between them are 9.99 um.
+* The band was planned at 100 um. At that height the trial global route
+  overflowed by about 5,200 tracks around the statistics SRAMs, which only
+  M6 crosses from east to west and whose read data meets in one crossbar;
+  band heights of 108, 111, 115, 120 and 124 um left 476, 111, 280, 37 and
+  26 tracks. 120.15 um is used until the crossbar is split by SRAM.
 * The band holds the four 256x256 statistics SRAMs along the south edge, the
   two 128x64 list SRAMs at the west end, the register block at the east end
   and the token-scale unit in the middle.
