@@ -50,7 +50,7 @@ layout-slice: $(SLICE_OUT)/2_place.odb
 # top's tree needs views of 3_cts (SLICE_VIEW_STAGE=3_cts).
 SLICE_VIEW_STAGE ?= 2_place
 SLICE_CLOCK_TREE := $(if $(filter 2_place,$(SLICE_VIEW_STAGE)),0,1)
-SLICE_CORNERS := SS FF
+SLICE_CORNERS := SS TT FF
 
 $(SLICE_OUT)/views.sdc: $(SLICE_SDC)
 	mkdir -p $(SLICE_OUT)

@@ -40,4 +40,4 @@ reason = "scan chains are stitched after placement"
 name = "epi_slice"
 lef = "build/epi_slice/layout/epi_slice.lef"
 gds = "build/epi_slice/layout/final.gds"
-lib = { slow = "build/epi_slice/layout/epi_slice_SS.lib", fast = "build/epi_slice/layout/epi_slice_FF.lib" }
+lib = { slow = "build/epi_slice/layout/epi_slice_SS.lib", typical = "build/epi_slice/layout/epi_slice_TT.lib", fast = "build/epi_slice/layout/epi_slice_FF.lib" }
