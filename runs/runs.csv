@@ -6,3 +6,5 @@ place-1,2026-12-22,77fb2f0,epi_top,placement,-52.3,-144.3,19.9,12182,,,201398,73
 place-2,2026-12-22,8f4f859,epi_slice,placement,28.3,0.0,-9.6,,,19464,32874,63.24,55160,runs/placement-2.rst
 place-2,2026-12-22,8f4f859,epi_top,placement,29.4,0.0,-3.6,,,15447,202705,73.37,41811,runs/placement-2.rst
 cts-1,2026-12-22,8f4f859,epi_slice,clock tree,15.7,0.0,10.1,,,,32874,64.08,57277,runs/placement-2.rst
+place-3,2026-12-22,45b7b90,epi_slice,placement,28.3,0.0,-9.6,0,,19464,32874,63.24,55160,runs/placement-3.rst
+place-3,2026-12-22,45b7b90,epi_top,placement,38.9,0.0,-3.6,37,,15447,214753,69.26,42981,runs/placement-3.rst
