@@ -129,6 +129,9 @@ ci-bench:
 
 ci-layout: synth cells layout-slice layout-views layout-top cells-layout check-floorplan
 
+# Legal macros and connected supplies are judged on the placed layouts until they route.
 ci-early: ci-layout
 	$(SIGNOFF) run signoff/epi_slice.toml --early $(SLICE_OUT)/2_place.def
 	$(SIGNOFF) run signoff/epi_top.toml --early $(TOP_OUT)/2_place.def
+	$(SIGNOFF) run signoff/epi_slice.toml --only macros,grid -D layout_def=$(SLICE_OUT)/2_place.def
+	$(SIGNOFF) run signoff/epi_top.toml --only macros,grid -D layout_def=$(TOP_OUT)/2_place.def

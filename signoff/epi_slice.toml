@@ -1,9 +1,13 @@
 include = "signoff/epi_slice.limits.toml"
 design = "designs/epi_slice.json"
 
+# CI points this at the placed layout with -D layout_def=...
+[vars]
+layout_def = "build/epi_slice/layout/final.def"
+
 [files]
 synth = "build/epi_slice/synth/epi_slice.v"
-def = "build/epi_slice/layout/final.def"
+def = "$layout_def"
 gds = "build/epi_slice/layout/final.gds"
 
 [[mode]]

@@ -1,9 +1,13 @@
 include = "signoff/epi_top.limits.toml"
 design = "designs/epi_top.json"
 
+# CI points this at the placed layout with -D layout_def=...
+[vars]
+layout_def = "build/epi_top/layout/final.def"
+
 [files]
 synth = "build/epi_top/synth/epi_top.v"
-def = "build/epi_top/layout/final.def"
+def = "$layout_def"
 gds = "build/epi_top/layout/final.gds"
 
 [[mode]]
