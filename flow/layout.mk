@@ -19,6 +19,11 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl) tools/layout.mk
 SLICE_SETUP := flow/epi_slice/setup.tcl $(FLOW_LIB)
 TOP_SETUP := flow/epi_top/setup.tcl $(FLOW_LIB)
 
+# A stage's stamp changes only with the content of its inputs, and the stage follows
+# the stamp, so a fresh checkout or a touched file redoes nothing.
+# $(call layout_stamp,FILES)
+layout_stamp = @mkdir -p $(@D); $(PYTHON) scripts/stamp.py $@ $(1)
+
 # $(call layout_stage,LEVEL,STAGE,NAME,OUT,NETLIST,SDC)
 define layout_stage
 	mkdir -p $(4)
@@ -31,13 +36,22 @@ endef
 .PHONY: layout-slice layout-top layout-views pictures check-floorplan trial-route-slice trial-route-top
 
 # SLICE
-$(SLICE_OUT)/1_floorplan.odb: $(SLICE_NETLIST) $(SLICE_SDC) flow/epi_slice/floorplan.tcl $(SLICE_SETUP)
+$(SLICE_OUT)/1_floorplan.sha: $(SLICE_NETLIST) FORCE
+	$(call layout_stamp,$(SLICE_NETLIST) $(SLICE_SDC) flow/epi_slice/floorplan.tcl $(SLICE_SETUP))
+
+$(SLICE_OUT)/1_floorplan.odb: $(SLICE_OUT)/1_floorplan.sha
 	$(call layout_stage,epi_slice,floorplan,1_floorplan,$(SLICE_OUT),$(SLICE_NETLIST),$(SLICE_SDC))
 
-$(SLICE_OUT)/2_place.odb: $(SLICE_OUT)/1_floorplan.odb $(SLICE_SDC) flow/epi_slice/place.tcl $(SLICE_SETUP)
+$(SLICE_OUT)/2_place.sha: $(SLICE_OUT)/1_floorplan.odb FORCE
+	$(call layout_stamp,$(SLICE_OUT)/1_floorplan.sha $(SLICE_SDC) flow/epi_slice/place.tcl $(SLICE_SETUP))
+
+$(SLICE_OUT)/2_place.odb: $(SLICE_OUT)/2_place.sha
 	$(call layout_stage,epi_slice,place,2_place,$(SLICE_OUT),$(SLICE_NETLIST),$(SLICE_SDC))
 
-$(SLICE_OUT)/3_cts.odb: $(SLICE_OUT)/2_place.odb $(SLICE_SDC) flow/epi_slice/clock.tcl $(SLICE_SETUP)
+$(SLICE_OUT)/3_cts.sha: $(SLICE_OUT)/2_place.odb FORCE
+	$(call layout_stamp,$(SLICE_OUT)/2_place.sha $(SLICE_SDC) flow/epi_slice/clock.tcl $(SLICE_SETUP))
+
+$(SLICE_OUT)/3_cts.odb: $(SLICE_OUT)/3_cts.sha
 	$(call layout_stage,epi_slice,cts,3_cts,$(SLICE_OUT),$(SLICE_NETLIST),$(SLICE_SDC))
 
 layout-slice: $(SLICE_OUT)/2_place.odb
@@ -52,11 +66,14 @@ SLICE_VIEW_STAGE ?= 2_place
 SLICE_CLOCK_TREE := $(if $(filter 2_place,$(SLICE_VIEW_STAGE)),0,1)
 SLICE_CORNERS := SS TT FF
 
-$(SLICE_OUT)/views.sdc: $(SLICE_SDC)
-	mkdir -p $(SLICE_OUT)
-	grep -v set_driving_cell $< > $@
+$(SLICE_OUT)/views.sha: $(SLICE_OUT)/$(SLICE_VIEW_STAGE).odb FORCE
+	$(call layout_stamp,$(SLICE_OUT)/$(SLICE_VIEW_STAGE).sha $(SLICE_SDC) flow/lib/views.tcl $(SLICE_SETUP))
 
-$(SLICE_OUT)/epi_slice_%.lib: $(SLICE_OUT)/$(SLICE_VIEW_STAGE).odb $(SLICE_OUT)/views.sdc flow/lib/views.tcl $(SLICE_SETUP)
+$(SLICE_OUT)/views.sdc: $(SLICE_OUT)/views.sha
+	mkdir -p $(SLICE_OUT)
+	grep -v set_driving_cell $(SLICE_SDC) > $@
+
+$(SLICE_OUT)/epi_slice_%.lib: $(SLICE_OUT)/views.sha $(SLICE_OUT)/views.sdc
 	LAYOUT_LEVEL=epi_slice LAYOUT_CORNER=$* LAYOUT_OUT=$(SLICE_OUT) LAYOUT_DB=$(SLICE_OUT)/$(SLICE_VIEW_STAGE).odb \
 	LAYOUT_SDC=$(SLICE_OUT)/views.sdc LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_CLOCK_TREE=$(SLICE_CLOCK_TREE) \
 	$(LAYOUT_RUN) -log $(SLICE_OUT)/views_$*.log flow/lib/views.tcl
@@ -68,13 +85,22 @@ layout-views: $(SLICE_OUT)/epi_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLI
 # TOP
 TOP_VIEWS := $(SLICE_OUT)/epi_slice.lef $(SLICE_OUT)/epi_slice_SS.lib
 
-$(TOP_OUT)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS) flow/epi_top/floorplan.tcl $(TOP_SETUP)
+$(TOP_OUT)/1_floorplan.sha: $(TOP_NETLIST) $(TOP_VIEWS) FORCE
+	$(call layout_stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS) flow/epi_top/floorplan.tcl $(TOP_SETUP))
+
+$(TOP_OUT)/1_floorplan.odb: $(TOP_OUT)/1_floorplan.sha
 	$(call layout_stage,epi_top,floorplan,1_floorplan,$(TOP_OUT),$(TOP_NETLIST),$(TOP_SDC))
 
-$(TOP_OUT)/2_place.odb: $(TOP_OUT)/1_floorplan.odb $(TOP_SDC) flow/epi_top/place.tcl $(TOP_SETUP)
+$(TOP_OUT)/2_place.sha: $(TOP_OUT)/1_floorplan.odb FORCE
+	$(call layout_stamp,$(TOP_OUT)/1_floorplan.sha $(TOP_SDC) flow/epi_top/place.tcl $(TOP_SETUP))
+
+$(TOP_OUT)/2_place.odb: $(TOP_OUT)/2_place.sha
 	$(call layout_stage,epi_top,place,2_place,$(TOP_OUT),$(TOP_NETLIST),$(TOP_SDC))
 
-$(TOP_OUT)/3_cts.odb: $(TOP_OUT)/2_place.odb $(TOP_SDC) flow/epi_top/clock.tcl $(TOP_SETUP)
+$(TOP_OUT)/3_cts.sha: $(TOP_OUT)/2_place.odb FORCE
+	$(call layout_stamp,$(TOP_OUT)/2_place.sha $(TOP_SDC) flow/epi_top/clock.tcl $(TOP_SETUP))
+
+$(TOP_OUT)/3_cts.odb: $(TOP_OUT)/3_cts.sha
 	$(call layout_stage,epi_top,cts,3_cts,$(TOP_OUT),$(TOP_NETLIST),$(TOP_SDC))
 
 layout-top: $(TOP_OUT)/2_place.odb
