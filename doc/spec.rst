@@ -380,8 +380,11 @@ ends on a synchronizer's first stage.
 
 Clock gates are integrated clock gates behind ``epi_clock_gate``, with the test
 enable on ``scan_en``. They gate the lane stages when no beat is in them, the
-gather registers, the table and configuration registers, the statistics and
-exponent units and the register block.
+gather registers, the table and configuration registers, the activation
+store, the statistics and exponent units and the core side of the register
+block. The slice's port register, the west port registers and the
+``reg_clk`` side of the handshake load with plain enables or every cycle,
+because their enables would come straight from ports.
 
 Physical plan
 -------------
