@@ -56,14 +56,15 @@ granted in the layer at most
 * the beats in the layer (TOKENS/4 groups of 4 x N/L beats).
 
 So the array never holds more than 15 credits, never sends a beat whose group
-has no activations yet, and holds no credit at the end of a layer. Full rate at the
-smallest N (two column blocks) assumes that the loader sends a group's five
-activation beats in consecutive cycles and that the array sends a beat in
-the cycle after it sees a credit; slower partners lower the rate there and
-only there. The first
-credits of a layer come one a cycle once the first group's activations are in
-the slices. A beat sent without a credit is taken, but sets
-``ERROR.beat_without_credit``, and its result is undefined.
+has no activations yet, and holds no credit at the end of a layer. The three
+bounds apply to every credit, the first 15 of a layer included, so the first
+credits of a layer come one a cycle once the first group's activations and
+input scales are in the slices. Full rate at the smallest N (two column
+blocks) assumes that the loader sends a group's five activation beats in
+consecutive cycles and that the array sends a beat in the cycle after it
+sees a credit; slower partners lower the rate there and only there. A beat
+sent without a credit is taken, but sets ``ERROR.beat_without_credit``, and
+its result is undefined.
 
 West (weight loader and activation buffer)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -82,7 +83,8 @@ West (weight loader and activation buffer)
    * - ``west_tbl_ready``
      - out
      - 1
-     - high only while tables are open (state TABLES, see below)
+     - high only while tables are open (state TABLES, see below) and no
+       weight-maxima word waits for a stream
    * - ``west_tbl_addr``
      - in
      - 16
@@ -139,13 +141,15 @@ dropped.
    * - 0x2000 to 0x23FF
      - weight maxima
      - [9] bank, [8:0] word w
-     - bits [16q+15:16q] are the BF16 weight maximum of channel 8w + q; the
-       activation maxima of those eight channels are set to zero
+     - bits [16q+15:16q] are the BF16 weight maximum of channel 8w + q, as
+       it is before the loader folds the smoothing exponents into the
+       weights; the activation maxima of those eight channels are set to
+       zero
    * - 0x3000 to 0x307F
      - outlier lists
      - [6:0] list index
-     - bits [16p+15:16p] are the channel of position p; bit 15 set marks an
-       empty position
+     - bits [16p+15:16p] are position p: bit 15 set marks an empty
+       position, bits [11:0] are the channel, bits [14:12] are ignored
 
 With fewer than four lanes a slice, the 256-word column memories limit N to
 256 x L (2048 for two lanes).
@@ -167,6 +171,15 @@ Exponent stream. After END (see the layer sequence) the block offers N/16
 beats; beat k holds the exponents of channels 16k to 16k + 15, channel 16k + i
 in bits [8i+7:8i]. The stream waits on ``west_sexp_ready`` for as long as the
 loader needs, and goes on during the next table load and the next layer.
+
+Weight maxima against the stream. A bank whose exponents are being streamed,
+or wait to be streamed, takes no weight maxima. A table word at 0x2000 to
+0x23FF for such a bank is taken, then held in the block with
+``west_tbl_ready`` low until the loader has taken the last beat of that
+bank's stream, and is written once that has happened and the tables are
+open. Table words for the other bank and for the other tables pass as
+before. The loader must keep taking exponent beats while its table load
+waits, because the held word and the stream otherwise wait for each other.
 
 South (activation buffer)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,12 +350,14 @@ ignore writes. No read has a side effect.
    * - 0x18
      - ``OUTLIERS``
      - RW
-     - [3:0] input outlier count, 0 to 8
+     - [3:0] input outlier count K, 0 to 8: the outlier terms of this
+       layer's dot product only
      - 0
    * - 0x1C
      - ``LAYER``
      - RW
-     - [6:0] index of the outlier list for this layer's outputs
+     - [6:0] index of the outlier list for this layer's outputs; the empty
+       flags of its entries alone select the BF16 outputs
      - 0
    * - 0x20
      - ``BANK``
@@ -416,8 +431,10 @@ Layer sequence
 
 The exponent of channel c is computed from the entry of channel c in bank
 ``BANK`` of the finished layer, and is zero for a channel that the layer's
-outlier list names. The write-back finishes before ``west_tbl_ready`` rises,
-so a table load can never meet it in a column word.
+outlier list names. ``COLUMNS``, ``ALPHA``, ``BANK`` and the list are those
+copied at the layer's start, and they hold for the write-back and the whole
+stream. The write-back finishes before ``west_tbl_ready`` rises, so a table
+load can never meet it in a column word.
 
 Where requests meet
 -------------------
@@ -437,6 +454,13 @@ Where requests meet
      - cannot meet: lists are written only in TABLES and read only after start
    * - start against a bank still being streamed
      - refused, ``ERROR.start_refused``; the stream goes on
+   * - weight-maxima word against a bank being streamed or waiting to be
+     - taken and held until the bank's stream has ended (West, weight
+       maxima against the stream)
+   * - start with the other bank while a weight-maxima word is held
+     - accepted; the word stays held through the layer
+   * - configuration write or start while a stream runs
+     - no effect on the stream or on a write-back
    * - start with the other bank while streaming
      - accepted; the stream and the new layer's tracking share the statistics
        SRAMs, tracking first, and both complete
@@ -473,10 +497,10 @@ which pass the clock while their domain is in reset.
      - effect
    * - ``rst_n`` alone
      - layer state to TABLES, configuration and error registers to zero,
-       credits, activations, staging contents and all pending results
-       dropped; the SRAM contents are kept but the layer must be configured
-       and its tables loaded again; the array must reset its credit count
-       with the block
+       credits, activations, a held table word, staging contents and all
+       pending results dropped; the SRAM contents are kept but the layer
+       must be configured and its tables loaded again; the array must reset
+       its credit count with the block
    * - ``reg_rst_n`` alone
      - the register side returns to idle; a request in flight is not
        acknowledged and must be repeated; core registers are kept

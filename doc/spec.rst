@@ -205,10 +205,11 @@ Maxima
 ~~~~~~
 
 The column maximum of column c over a group is the largest magnitude code of
-v (before smoothing) over the group's four tokens, with NaN and excluded
-columns counting as zero. The top keeps, for each channel c of the layer's
-bank, the largest column maximum of the layer's groups. The first group of a
-layer replaces the stored value instead of comparing with it.
+v over the group's four tokens, taken before the smoothing exponent is
+applied, with NaN and excluded columns counting as zero. The top keeps, for
+each channel c of the layer's bank, the largest column maximum of the
+layer's groups. The first group of a layer replaces the stored value instead
+of comparing with it.
 
 The token maximum A of a token is the largest magnitude code of v_s over
 columns 0 to N - 1, leaving out NaN, excluded columns and the channels of
@@ -286,16 +287,33 @@ Lane pipeline
      - normalize, round, smoothing, token and column maxima
    * - write
      - the word's eighth value goes from stage 6 into the staging write with
-       the seven held in the gather register
+       the seven held in the gather register, and a word that waits on a gap
+       is also written as it stands
 
-A beat taken into the port register at edge k is in stage 6 after edge
-k + 6. The staging write of a complete word is presented in the cycle after
-its eighth value leaves stage 6, so the first beat of a word is written at
-edge k + 14 when the word's beats come without gaps. When valid has gaps
-inside a word, the partial word is written at edge k + 15 of its first beat
-and written again once complete; the positions not yet filled hold zero. A
-lane therefore writes at most twice and reads once for the drain in eight
-cycles, which the single port serves, with writes first.
+A beat taken into the port register at edge k is in the stage 6 register
+after edge k + 6, and its value can be written at edge k + 7. A word is
+written once its eighth value is in stage 6, so the first beat of a word is
+written at edge k + 14 when the word's beats come without gaps.
+
+When valid has gaps inside a word, the slice times the oldest value that has
+left stage 6 without being written. Once that value has spent eight cycles in
+the gather register, which is edge k + 15 of its beat, the word is written as
+it stands, with zero in the positions not yet filled. The write takes every
+value that has reached stage 6, so the timing starts again with the next
+value to arrive, and the word is written again when that value reaches its
+own limit or when the word completes, whichever comes first. Every beat is
+therefore in staging at most 15 cycles after it was taken into the port
+register. A complete word is not written again, and the drain reads a group
+only once all its words are complete, so a timed write cannot meet a word
+that the drain reads.
+
+Timed writes are at least nine cycles apart, because the value that starts
+the next timing reaches stage 6 after the previous write. Writes of complete
+words are at least eight cycles apart, one for every eight beats. A lane
+therefore writes at most twice in any eight cycles, and the drain reads one
+word for every eight values it sends. The single-port staging SRAM serves a
+write before a read. A read that meets a write waits for at most two cycles,
+which the word held ahead of the drain covers.
 
 Credits
 -------
@@ -305,7 +323,10 @@ The credit logic sits in the north strip beside the output register of
 beat count is known from ``COLUMNS`` and ``TOKENS``. The logic grants one
 credit a cycle while the credits granted stay within the bounds of the
 interface note: accepted beats plus 15, the beats of groups whose
-activations are in the slices, and the layer's beats. Since the epilogue
+activations are in the slices, and the layer's beats. The bounds hold for
+every credit, the first 15 of a layer included, so no credit is granted
+before the first group's activations and input scales are in the slices,
+and none is left over at the end of a layer. Since the epilogue
 never stalls a beat, a credit is a reserved place, returned as the beat is
 taken; the loop through the array is about four cycles, well inside 15.
 
@@ -338,14 +359,27 @@ Layer sequence
 A layer runs as configure, table load, start, traffic, end and exponent
 update. Tables are taken only between the end of the exponent write-back and
 start. At start the top reads the layer's outlier list and sends it with the
-layer's configuration to the slices. At end, once every group is drained,
-the exponent unit reads bank ``BANK``, computes the exponents of channels 0 to
-N - 1, writes them into the slices' column words (read-modify-write, one
-block every four cycles) and streams them west. Exponents computed at the end
-of a pass apply from that layer's next pass: the loader folds them into the
-next weights and returns them in the column words at the next table load, so
-the slices and the weights always use the same exponents. Start is refused
-while the bank that the new layer would track into is still being streamed.
+layer's configuration to the slices. ``OUTLIERS`` is the number of outlier
+terms in the layer's own dot product and nothing else. The list names the
+channels that leave in BF16, and each of its positions is used or empty by
+its own flag, whatever ``OUTLIERS`` holds.
+
+At end, once every group is drained, the exponent unit copies the layer's N,
+``ALPHA``, bank and outlier list, reads that bank, computes the exponents of
+channels 0 to N - 1, writes them into the slices' column words
+(read-modify-write, one block every four cycles) and streams them west. The
+write-back and the whole stream use this copy, so a later configuration
+write or start cannot change an exponent that is still to be streamed.
+Exponents computed at the end of a pass apply from that layer's next pass:
+the loader folds them into the next weights and returns them in the column
+words at the next table load, so the slices and the weights always use the
+same exponents.
+
+Start is refused while the bank that the new layer would track into is still
+being streamed. For the same reason a bank that is being streamed, or whose
+stream waits behind another, takes no weight maxima. Such a word waits in
+the west port register until that stream has ended, so the loader must keep
+taking exponent beats while its table load waits (interface note, West).
 
 Clocks and resets
 -----------------

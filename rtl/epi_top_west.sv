@@ -18,12 +18,17 @@ module epi_top_west
   input  logic [127:0] west_oact_data,
 
   // layer
+  input  logic tables_open,
   input  logic tables_next,
   input  logic layer_start,
   input  logic layer_live,
   input  logic [13:0] layer_groups,
   input  logic group_taken,
   output logic group_loaded,
+
+  // statistics banks with an exponent stream running or waiting
+  input  logic stream_holds_bank0,
+  input  logic stream_holds_bank1,
 
   // slices
   output logic [SLICES-1:0] slice_tbl_valid,
@@ -46,6 +51,11 @@ module epi_top_west
   logic table_fire;
   logic table_open;                         // copy of west_tbl_ready for the port registers
   logic table_valid;
+  logic table_wait;                         // a weight-maxima word held for its bank's stream
+  logic table_waited;
+  logic table_send;
+  logic table_bank_held;
+  logic arriving_held;
   logic [15:0] table_addr;
   logic [127:0] table_data;
   logic is_column;
@@ -71,17 +81,28 @@ module epi_top_west
   logic ready_idle;
 
   // TABLE INPUT REGISTER
+  // A weight-maxima word for a bank whose exponents still stream waits in the port register.
+  // Ready is low from the cycle after such a word is taken, so the arriving address is decoded
+  // for the ready register. A word that has waited goes out only while the tables are open, so
+  // that it never meets the tracking of a layer started in the meantime.
   assign table_fire = west_tbl_valid & west_tbl_ready;
+  assign arriving_held = (west_tbl_addr[15:10] == {TBL_STAT, 2'b00})
+                       & (west_tbl_addr[9] ? stream_holds_bank1 : stream_holds_bank0);
+  assign table_bank_held = table_addr[9] ? stream_holds_bank1 : stream_holds_bank0;
+  assign table_wait = table_valid & is_stat & (table_bank_held | (table_waited & ~tables_open));
+  assign table_send = table_valid & ~table_wait;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       west_tbl_ready <= 1'b0;
       table_open <= 1'b0;
       table_valid <= 1'b0;
+      table_waited <= 1'b0;
     end else begin
-      west_tbl_ready <= tables_next;
-      table_open <= tables_next;
-      table_valid <= table_fire;
+      west_tbl_ready <= tables_next & ~table_wait & ~(table_fire & arriving_held);
+      table_open <= tables_next & ~table_wait & ~(table_fire & arriving_held);
+      table_valid <= table_fire | table_wait;
+      table_waited <= table_wait;
     end
   end
 
@@ -116,15 +137,15 @@ module epi_top_west
       stat_write <= 1'b0;
       list_write <= 1'b0;
     end else begin
-      slice_tbl_valid <= table_valid ? (column_slices | weight_slices) : '0;
-      stat_write <= table_valid & is_stat;
-      list_write <= table_valid & is_list;
+      slice_tbl_valid <= table_send ? (column_slices | weight_slices) : '0;
+      stat_write <= table_send & is_stat;
+      list_write <= table_send & is_list;
     end
   end
 
   epi_clock_gate u_table_out_gate (
     .clk(clk),
-    .enable(table_valid | ~rst_n),
+    .enable(table_send | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(table_out_clk)
   );
