@@ -130,6 +130,65 @@ module slice_tb;
     return $urandom_range(20, 9);
   endfunction
 
+  // GAP PATTERNS
+  // A word's gaps are planned together, as idle cycles before each of its
+  // eight beats. The directed pattern sends beat 0 in cycle 0, beat 1 in
+  // cycle 10 and beats 2 to 7 in cycles 40 to 45. Patterns with gaps of six
+  // to nine cycles put beats into the cycle of a timed partial write and the
+  // cycles around it.
+  localparam int WORD_BEATS = 8;
+
+  int words_planned = 0;
+  int directed_word [3] = '{0, -1, -1};     // filled in at the start of layer 1
+  int pattern_count [7];
+
+  function automatic void plan_word(output int plan [WORD_BEATS]);
+    int split;
+    for (int slot = 0; slot < WORD_BEATS; slot++) begin
+      plan[slot] = 0;
+    end
+    if (gaps == 0) begin
+      return;
+    end
+    if (words_planned inside {directed_word}) begin
+      plan[1] = 9;
+      plan[2] = 29;
+      pattern_count[0]++;
+      return;
+    end
+
+    plan[0] = pick_gap();
+    case (words_planned % 6)
+      0: begin
+        for (int slot = 1; slot < WORD_BEATS; slot++) begin
+          plan[slot] = pick_gap();
+        end
+      end
+      1: begin
+        split = $urandom_range(WORD_BEATS - 1, 2);
+        plan[1] = $urandom_range(14, 1);
+        plan[split] += $urandom_range(40, 9);
+      end
+      2: begin
+        split = $urandom_range(WORD_BEATS - 1, 1);
+        plan[split] = $urandom_range(40, 8);
+      end
+      3: begin
+        for (int slot = 1; slot < WORD_BEATS; slot++) begin
+          plan[slot] = $urandom_range(20, 2);
+        end
+      end
+      4: begin
+        for (int slot = 1; slot < WORD_BEATS; slot++) begin
+          plan[slot] = $urandom_range(9, 6);
+        end
+      end
+      default: begin
+      end
+    endcase
+    pattern_count[1 + words_planned % 6]++;
+  endfunction
+
   // SHARED STATE
   int beats_sent = 0;                        // beats taken by the slice
   int groups_sent = 0;                       // groups whose last beat is taken
@@ -173,16 +232,27 @@ module slice_tb;
   endtask
 
   // NORTH: PARTIAL SUMS
+  int group_first_beat [MAX_GROUPS];
+  int group_words [MAX_GROUPS];
+  int beat_group [MAX_BEATS];
+
   task automatic north(input int groups, input int blocks, input bit early);
     int gap;
+    int plan [WORD_BEATS];
     for (int group = layer_group_base; group < layer_group_base + groups; group++) begin
       while (acts_sent <= group || (!early && cycle <= acts_cycle[group])) begin
         next_cycle();
         north_psum_valid <= 1'b0;
       end
+      group_first_beat[group] = beats_sent;
+      group_words[group] = blocks / 2;
       for (int block = 0; block < blocks; block++) begin
         for (int token = 0; token < TOKENS_PER_GROUP; token++) begin
-          gap = early ? 0 : pick_gap();
+          if (block % 2 == 0 && token == 0) begin
+            plan_word(plan);
+            words_planned++;
+          end
+          gap = early ? 0 : plan[4 * (block % 2) + token];
           early = 1'b0;
           repeat (gap) begin
             next_cycle();
@@ -195,6 +265,7 @@ module slice_tb;
           beat_buffer[beats_sent] = group % 2;
           beat_word[beats_sent] = block / 2;
           beat_position[beats_sent] = 4 * (block % 2) + token;
+          beat_group[beats_sent] = group;
           beat_written[beats_sent] = 1'b0;
           beats_sent++;
         end
@@ -296,11 +367,6 @@ module slice_tb;
       end
       cmax_seen++;
     end
-
-    if (err_overrun !== 1'b0 && rst_n) begin
-      $error("overrun flagged in cycle %0d", cycle);
-      errors++;
-    end
   end
 
   // CONTROL OUTPUTS KNOWN AFTER RESET
@@ -311,38 +377,166 @@ module slice_tb;
     end
   end
 
-  // LATENCY PROBE
-  // A beat counts as written by the first write of its word whose data
-  // holds the beat's smoothed value in every lane.
+  // STAGING PROBE
+  // Every staging write is compared in full. A word holds the values of its
+  // current fill that have left stage 6 and zero in the other positions. A
+  // value leaves stage 6 in time for the write sampled seven cycles after
+  // its beat was driven, and counts as written by the first write that
+  // holds it. Its latency, from the port register to that write, must not
+  // exceed 15 cycles.
+  localparam int MAX_LATENCY = 15;
+  localparam int STAGE6_CYCLES = 7;
+
   logic [LANES-1:0] probe_write;
+  logic [LANES-1:0] probe_read;
+  logic [LANES-1:0] probe_read_load;
   logic [7:0] probe_addr [LANES];
   logic [127:0] probe_wdata [LANES];
+  logic [127:0] probe_rdata [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_probe
     assign probe_write[lane] = u_dut.g_lane[lane].u_stage.stage_write;
+    assign probe_read[lane] = u_dut.g_lane[lane].u_stage.stage_read;
+    assign probe_read_load[lane] = u_dut.g_lane[lane].u_stage.read_load;
     assign probe_addr[lane] = u_dut.g_lane[lane].u_stage.stage_addr;
     assign probe_wdata[lane] = u_dut.g_lane[lane].u_stage.wdata;
+    assign probe_rdata[lane] = u_dut.g_lane[lane].u_stage.rdata;
   end
 
+  logic overrun_expected = 1'b0;
+  int issued_group = 0;                       // next word the drain will read
+  int issued_word = 0;
+  int staging_writes = 0;
+  int partial_writes = 0;
+  int drain_reads = 0;
+  int read_group = 0;
+  int read_word = 0;
+  int write_cycles [$];
+  int busiest_window = 0;
+  bit beat_overdue [MAX_BEATS];
+
+  function automatic int fill_of(input logic [7:0] addr, input int now);
+    int fill = -1;
+    for (int beat = 0; beat < beats_sent; beat++) begin
+      if (addr == 8'({beat_buffer[beat][0], 7'(beat_word[beat])}) && now >= beat_cycle[beat] + STAGE6_CYCLES
+          && beat_group[beat] > fill) begin
+        fill = beat_group[beat];
+      end
+    end
+    return fill;
+  endfunction
+
+  function automatic logic [127:0] expected_word(input int group, input int word, input int lane, input int now);
+    logic [127:0] data = '0;
+    int beat;
+    for (int slot = 0; slot < WORD_BEATS; slot++) begin
+      beat = group_first_beat[group] + WORD_BEATS * word + slot;
+      if (beat < beats_sent && now >= beat_cycle[beat] + STAGE6_CYCLES) begin
+        data[16*slot +: 16] = smoothed[beat][16*lane +: 16];
+      end
+    end
+    return data;
+  endfunction
+
+  // writes
   always @(posedge clk) begin
-    bit held;
+    int fill;
+    int missing;
+    int entry;
+    logic [127:0] expected;
+    overrun_expected <= 1'b0;
     if (probe_write[0]) begin
-      for (int beat = 0; beat < beats_sent; beat++) begin
-        if (!beat_written[beat] && probe_addr[0] == 8'({beat_buffer[beat][0], 7'(beat_word[beat])})
-            && cycle >= beat_cycle[beat] + 7) begin
-          held = 1'b1;
-          for (int lane = 0; lane < LANES; lane++) begin
-            if (probe_wdata[lane][16*beat_position[beat] +: 16] !== smoothed[beat][16*lane +: 16]) begin
-              held = 1'b0;
-            end
+      staging_writes++;
+      fill = fill_of(probe_addr[0], cycle);
+      if (probe_write !== '1) begin
+        $error("staging write in cycle %0d: lanes out of step, %b", cycle, probe_write);
+        errors++;
+      end
+      if (fill < 0) begin
+        $error("staging write in cycle %0d to word %02h, which no beat has reached", cycle, probe_addr[0]);
+        errors++;
+      end else begin
+        missing = 0;
+        for (int slot = 0; slot < WORD_BEATS; slot++) begin
+          entry = group_first_beat[fill] + WORD_BEATS * int'(probe_addr[0][6:0]) + slot;
+          if (entry >= beats_sent || cycle < beat_cycle[entry] + STAGE6_CYCLES) begin
+            missing++;
           end
-          if (!held) begin
-            $error("staging write in cycle %0d lacks beat %0d", cycle, beat);
+        end
+        if (missing > 0) begin
+          partial_writes++;
+        end
+        overrun_expected <= (fill - 2 > issued_group)
+                            || (fill - 2 == issued_group && int'(probe_addr[0][6:0]) >= issued_word);
+        for (int lane = 0; lane < LANES; lane++) begin
+          expected = expected_word(fill, int'(probe_addr[0][6:0]), lane, cycle);
+          if (probe_addr[lane] !== probe_addr[0] || probe_wdata[lane] !== expected) begin
+            $error("staging write in cycle %0d lane %0d word %02h of group %0d: %h, expected %h", cycle, lane,
+                   probe_addr[lane], fill, probe_wdata[lane], expected);
             errors++;
           end
+        end
+      end
+
+      for (int beat = 0; beat < beats_sent; beat++) begin
+        if (!beat_written[beat] && probe_addr[0] == 8'({beat_buffer[beat][0], 7'(beat_word[beat])})
+            && cycle >= beat_cycle[beat] + STAGE6_CYCLES) begin
           beat_written[beat] = 1'b1;
           beat_latency[beat] = cycle - beat_cycle[beat];
         end
+      end
+
+      write_cycles.push_back(cycle);
+      while (write_cycles[0] <= cycle - WORD_BEATS) begin
+        void'(write_cycles.pop_front());
+      end
+      if (write_cycles.size() > busiest_window) begin
+        busiest_window = write_cycles.size();
+      end
+    end
+
+    for (int beat = 0; beat < beats_sent; beat++) begin
+      if (!beat_written[beat] && !beat_overdue[beat] && cycle > beat_cycle[beat] + MAX_LATENCY) begin
+        $error("beat %0d (group %0d word %0d position %0d, sent in cycle %0d) not in staging after %0d cycles",
+               beat, beat_group[beat], beat_word[beat], beat_position[beat], beat_cycle[beat], MAX_LATENCY);
+        errors++;
+        beat_overdue[beat] = 1'b1;
+      end
+    end
+  end
+
+  // overrun, against the drain's read issue
+  always @(posedge clk) begin
+    if (rst_n && err_overrun !== overrun_expected) begin
+      $error("err_overrun %b in cycle %0d, expected %b", err_overrun, cycle, overrun_expected);
+      errors++;
+    end
+    if (probe_read[0]) begin
+      issued_word++;
+      if (issued_word == group_words[issued_group]) begin
+        issued_word = 0;
+        issued_group++;
+      end
+    end
+  end
+
+  // drain reads, in write order
+  always @(posedge clk) begin
+    logic [127:0] expected;
+    if (probe_read_load[0]) begin
+      drain_reads++;
+      for (int lane = 0; lane < LANES; lane++) begin
+        expected = expected_word(read_group, read_word, lane, cycle);
+        if (probe_rdata[lane] !== expected) begin
+          $error("drain read in cycle %0d lane %0d word %0d of group %0d: %h, expected %h", cycle, lane, read_word,
+                 read_group, probe_rdata[lane], expected);
+          errors++;
+        end
+      end
+      read_word++;
+      if (read_word == group_words[read_group]) begin
+        read_word = 0;
+        read_group++;
       end
     end
   end
@@ -354,16 +548,34 @@ module slice_tb;
       if (!beat_written[beat]) begin
         missing++;
       end else begin
-        $display("LATENCY beat %0d block %0d token %0d cycles %0d", beat, 2 * beat_word[beat] + beat_position[beat] / 4,
-                 beat_position[beat] % 4, beat_latency[beat]);
+        $display("LATENCY beat %0d group %0d block %0d token %0d sent %0d cycles %0d", beat, beat_group[beat],
+                 2 * beat_word[beat] + beat_position[beat] / 4, beat_position[beat] % 4, beat_cycle[beat],
+                 beat_latency[beat]);
         if (beat_latency[beat] > worst) begin
           worst = beat_latency[beat];
         end
       end
     end
+    $display("PATTERNS directed %0d, single gaps %0d, two gaps %0d, split %0d, trickle %0d, write spacing %0d, none %0d",
+             pattern_count[0], pattern_count[1], pattern_count[2], pattern_count[3], pattern_count[4],
+             pattern_count[5], pattern_count[6]);
+    $display("STAGING %0d writes, %0d of them partial, at most %0d in eight cycles; %0d drain reads", staging_writes,
+             partial_writes, busiest_window, drain_reads);
     $display("LATENCY max %0d cycles over %0d beats, gaps %0d", worst, beats_sent, gaps);
-    if (missing > 0 || worst > 15) begin
+    if (missing > 0 || worst > MAX_LATENCY) begin
       $error("port to staging write: %0d beats unwritten, worst %0d cycles", missing, worst);
+      errors++;
+    end
+    if (gaps == 0 && worst != 14) begin
+      $error("port to staging write without gaps: %0d cycles, expected 14", worst);
+      errors++;
+    end
+    if (busiest_window > 2) begin
+      $error("%0d staging writes in eight cycles", busiest_window);
+      errors++;
+    end
+    if (drain_reads != beats_sent / WORD_BEATS) begin
+      $error("%0d drain reads for %0d words", drain_reads, beats_sent / WORD_BEATS);
       errors++;
     end
   endtask
@@ -428,6 +640,10 @@ module slice_tb;
       lyr_start <= 1'b0;
 
       layer_beats_end += groups * blocks * TOKENS_PER_GROUP;
+      if (layer == 1) begin
+        directed_word[1] = words_planned;
+        directed_word[2] = words_planned + 1;
+      end
       fork
         west(layer == 1 ? layer_group_base + 1 : layer_group_base, groups);
         north(groups, blocks, layer == 1);

@@ -19,8 +19,8 @@ TOKENS = 4
 # The second layer keeps blocks 0 and 1 from the first, with the exponents
 # of the write-back, and loads blocks 2 and 3 afresh.
 LAYERS = [
-    {"columns": 32, "groups": 3, "ocount": 5, "load_from": 0},
-    {"columns": 64, "groups": 2, "ocount": 8, "load_from": 2},
+    {"columns": 32, "groups": 12, "ocount": 5, "load_from": 0},
+    {"columns": 64, "groups": 10, "ocount": 8, "load_from": 2},
 ]
 
 
