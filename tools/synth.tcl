@@ -66,8 +66,9 @@ read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
 set_dont_touch [get_cells -hierarchical *u_icg]
 
 # SYNTHESIS
-synthesize
+# The inner stages guide the equivalence checker and leave the netlist as it is.
 file mkdir $out_dir
+synthesize -stages $out_dir/stages
 write_netlist $out_dir/$level.v
 
 # REPORTS
