@@ -75,3 +75,6 @@ slice-test: $(UNIT_DIR)/slice_vectors/params.hex
 	  tail -2 $(UNIT_DIR)/slice_$$gaps.log; \
 	  test $$status -eq 0 && grep -q 'PASS slice smoke' $(UNIT_DIR)/slice_$$gaps.log || exit 1; \
 	done
+
+# NETLIST CHECKS
+include tests/netlist.mk
