@@ -70,7 +70,7 @@
    "+test=layers",
    "+test=outliers",
    "+test=boundary",
-   "+test=resets"
+   "+test=resets", "+test=credits", "+test=streams"
   ],
   "instance": "dut.u_slice0"
  },

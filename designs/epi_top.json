@@ -82,7 +82,7 @@
    "+test=layers",
    "+test=outliers",
    "+test=boundary",
-   "+test=resets"
+   "+test=resets", "+test=credits", "+test=streams"
   ]
  },
  "macros": [

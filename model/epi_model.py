@@ -88,6 +88,9 @@ class EpilogueModel:
     sequence) and the Foyaite-EPI interface (Table address map,
     Activation stream, Exponent stream, South). The model is untimed: it
     gives the content and order of every beat, not the cycles.
+    A layer's exponents are computed at its end from its own settings and
+    bank, so table words, configuration writes and starts that come later
+    never change a stream, however long the loader holds it.
     SRAM contents start at zero here. Note that a zero outlier list entry
     names channel 0, so every list that a layer uses must be loaded.
     """
@@ -129,6 +132,7 @@ class EpilogueModel:
             self.outlier_weights[column] = [field16(data, position) for position in range(OUTLIERS)]
 
         elif STAT_BASE <= address <= STAT_LAST:
+            # weight maxima as they are before the loader folds the exponents into the weights
             bank = (address >> 9) & 0x1
             word = address & 0x1FF
             for position in range(8):
@@ -158,7 +162,8 @@ class EpilogueModel:
     def listed_channels(self, index):
         """Channels of outlier list index by position, None for an empty position.
 
-        A channel takes bits [11:0] of its entry, and bit 15 marks an empty position.
+        A channel takes bits [11:0] of its entry, bit 15 marks an empty position
+        and bits [14:12] are ignored. OUTLIERS plays no part here.
         """
         return [None if entry & EMPTY_POSITION else entry & LIST_CHANNEL_MASK
                 for entry in self.outlier_lists[index]]

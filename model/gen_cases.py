@@ -88,6 +88,7 @@ class Layer:
         self.psums = None
         self.psum_file = False
         self.stat_channels = []
+        self.fold = False
 
     # TABLE WORDS
 
@@ -168,17 +169,37 @@ def hex_lines(values, digits):
     return "".join(f"{value:0{digits}x}\n" for value in values)
 
 
+def fold_exponents(tables, exponents):
+    """Column words with the exponent fields that the loader returns after folding them into the weights."""
+    folded = []
+    for address, data in tables:
+        if address <= 0x03FF:
+            slice_index = (address >> 8) & 0x3
+            block = address & 0xFF
+            for lane in range(4):
+                column = LANES * block + 4 * slice_index + lane
+                if column < len(exponents):
+                    data &= ~(0xFF << (32 * lane + 16))
+                    data |= (exponents[column] & 0xFF) << (32 * lane + 16)
+        folded.append((address, data))
+    return folded
+
+
 def write_case(name, layers):
-    """Runs the layers through one model in order and writes the case folder."""
+    """Runs the layers through one model in order, writes the case folder and returns the results."""
     model = EpilogueModel()
     folder = CASES / name
     folder.mkdir(parents=True, exist_ok=True)
     for old in folder.glob("layer*_*.hex"):
         old.unlink()
+    results = []
     for index, layer in enumerate(layers):
+        if layer.fold:
+            layer.tables = fold_exponents(layer.tables, results[-1].exponents)
         for address, data in layer.tables:
             model.load_table(address, data)
         result = model.run_layer(layer.cfg, layer.activations, layer.scales, layer.psums)
+        results.append(result)
         north = model.north_beats(layer.psums)
         activation_beats = model.activation_beats(layer.activations, layer.scales)
         stats = [(layer.cfg["bank"] << 12 | channel, model.read_stat(layer.cfg["bank"], channel))
@@ -209,6 +230,7 @@ def write_case(name, layers):
         print(f"{name} layer {index}: N {layer.cfg['columns']} tokens {layer.cfg['tokens']} "
               f"tables {len(layer.tables)} results {len(result.results)} outliers {len(result.outliers)} "
               f"exponents {len(result.exponent_beats)}")
+    return results
 
 
 def distinct_channels(rng, columns, count):
@@ -267,7 +289,36 @@ def case_outliers():
     partial.weight_maxima(partial.random_maxima())
     partial.tables.append((0x3000 | 2, pack(entries, 16)))
     partial.random_stimulus(hashed=False)
-    return [none, full, partial]
+    return [none, full, partial] + case_outlier_counts()
+
+
+def case_outlier_counts():
+    """K = 8 with a list of two channels, then K = 2 with six, both lists with empty positions.
+
+    Empty positions carry channel bits, and used ones bits [14:12], which must not
+    matter. Channel 0 has the largest values of the first layer, so a list that
+    took it in would change every scale.
+    """
+    eight = Layer(64, 8, outliers=8, layer=40, bank=1, alpha=128, seed=24)
+    words = eight.random_columns(exclude=0.0)
+    words[0] = column_word(0x3D00)
+    eight.column_words(words)
+    eight.weights(eight.random_weights())
+    eight.weight_maxima(eight.random_maxima())
+    entries = [EMPTY, 0x8000 | 33, 0x7000 | 17, EMPTY | 0x7FFF, EMPTY, 0x1000 | 50, 0x8000 | 1, EMPTY]
+    eight.tables.append((0x3000 | 40, pack(entries, 16)))
+    eight.random_stimulus(hashed=False)
+    eight.stats_to_check(6)
+
+    two = Layer(96, 8, outliers=2, layer=41, bank=0, alpha=96, seed=25)
+    two.column_words(two.random_columns(exclude=0.0))
+    two.weights(two.random_weights())
+    two.weight_maxima(two.random_maxima())
+    entries = [5, EMPTY, 0x2000 | 90, 60, 0x8000 | 7, 2, 33, 0]
+    two.tables.append((0x3000 | 41, pack(entries, 16)))
+    two.random_stimulus(hashed=False)
+    two.stats_to_check(6)
+    return [eight, two]
 
 
 def case_boundary():
@@ -429,6 +480,91 @@ def case_cancellation():
     return item
 
 
+def case_credits():
+    """Layers of 8 beats, then layers whose activations come late, at N = 32 and above."""
+    return [plain_layer(32, 4, outliers=8, layer=50, bank=0, seed=71, listed=2, hashed=False),
+            plain_layer(32, 4, outliers=3, layer=51, bank=1, seed=72, listed=8, hashed=False),
+            plain_layer(32, 16, outliers=8, layer=52, bank=0, seed=73, listed=3, hashed=False),
+            plain_layer(64, 8, outliers=5, layer=53, bank=1, seed=74, listed=1, hashed=False),
+            plain_layer(96, 4, outliers=2, layer=54, bank=0, seed=75, listed=4, hashed=False)]
+
+
+def case_passes():
+    """Three passes of one layer on the same data, with the loader folding each pass's exponents.
+
+    The loader returns the exponents in the column words and supplies the weight
+    maxima as they are before folding, so every pass must give the same exponents.
+    """
+    source = Layer(64, 8, outliers=2, layer=60, bank=0, alpha=128, seed=81)
+    words = source.random_columns(exclude=0.0, exponent_range=0)
+    weights = source.random_weights()
+    maxima = source.random_maxima()
+    listed = distinct_channels(source.rng, 64, 2)
+    source.random_stimulus(hashed=False)
+    passes = []
+    for index in range(3):
+        item = Layer(64, 8, outliers=2, layer=60, bank=index % 2, alpha=128, seed=81)
+        item.column_words(words)
+        item.weights(weights)
+        item.weight_maxima(maxima)
+        item.outlier_list(60, listed)
+        item.activations = source.activations
+        item.scales = source.scales
+        item.psums = source.psums
+        item.psum_file = True
+        item.fold = index > 0
+        item.stats_to_check(4)
+        passes.append(item)
+    return passes
+
+
+def case_stalled_bank():
+    """Weight maxima loaded into the bank whose exponents wait on a stalled stream.
+
+    The first layer's stream must still give the exponents of the bank as it was
+    at that layer's end. Words for the other bank come first and must pass.
+    """
+    first = plain_layer(512, 8, outliers=4, layer=61, bank=1, alpha=128, seed=82, listed=3)
+
+    second = Layer(512, 8, outliers=4, layer=62, bank=1, alpha=160, seed=83)
+    second.column_words(second.random_columns())
+    second.weight_maxima(second.random_maxima()[:16], bank=0)
+    second.weight_maxima([bf16(second.rng, 126, 140, negative=0.1) for _ in range(512)])
+    second.weights(second.random_weights())
+    second.outlier_list(62, distinct_channels(second.rng, 512, 2))
+    second.random_stimulus()
+    second.stats_to_check(6)
+    return [first, second]
+
+
+def case_changed_settings():
+    """A stream held after 100 of 256 beats while the next layer is configured and started.
+
+    The next layer has another N, TOKENS, OUTLIERS, ALPHA, LAYER and bank, and its
+    tables rewrite the first layer's outlier list. They end with a weight-maxima word
+    for the held bank, which must wait through that layer and then reach the third
+    layer, whose own tables leave that word out.
+    """
+    first = plain_layer(4096, 4, outliers=0, layer=63, bank=0, alpha=200, seed=84, listed=5)
+
+    second = Layer(1024, 8, outliers=6, layer=64, bank=1, alpha=60, seed=85)
+    second.full_tables(distinct_channels(second.rng, 1024, 3))
+    second.outlier_list(63, [1, 2, 3, 4, 5, 6, 7, 8])
+    second.random_stimulus()
+    second.stats_to_check(6)
+
+    third = Layer(64, 8, outliers=2, layer=65, bank=0, alpha=128, seed=86)
+    maxima = third.random_maxima()
+    second.weight_maxima(maxima[:8], bank=0)
+    third.column_words(third.random_columns())
+    third.weights(third.random_weights())
+    third.tables += [(0x2000 | word, pack(maxima[8 * word:8 * word + 8], 16)) for word in range(1, 8)]
+    third.outlier_list(65, [40])
+    third.random_stimulus(hashed=False)
+    third.stats_to_check(4)
+    return [first, second, third]
+
+
 def case_resets():
     return [plain_layer(64, 16, seed=41 + index, layer=index, bank=index % 2, hashed=index != 4)
             for index in range(5)]
@@ -441,6 +577,10 @@ def main():
     write_case("outliers", case_outliers())
     write_case("boundary", case_boundary())
     write_case("resets", case_resets())
+    write_case("credits", case_credits())
+    streams = write_case("streams", case_passes() + case_stalled_bank() + case_changed_settings())
+    assert streams[0].exponents == streams[1].exponents == streams[2].exponents
+    assert any(streams[0].exponents)
     write_case("sustain32", [plain_layer(32, 128, seed=51, listed=4)])
     write_case("sustain256", [plain_layer(256, 64, seed=52, listed=6)])
     workload = Layer(4096, 64, outliers=8, layer=0, bank=0, alpha=128, seed=53)

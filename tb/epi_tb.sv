@@ -166,6 +166,11 @@ module epi_tb;
   int tbl_gap_pct = 0;
   bit tbl_junk = 1'b0;
   int tbl_offered = -1;
+  int tbl_held_bank = -1;
+  int tbl_held_stream_end = 0;
+  bit tbl_word_held = 1'b0;
+  bit tbl_hold_began = 1'b0;
+  int tbl_held_index = -1;
 
   // activation buffer
   bit act_go = 1'b0;
@@ -177,6 +182,12 @@ module epi_tb;
   longint act_hold_until = 0;
   int act_hold_group = -1;
   bit act_offering = 1'b0;
+  bit act_directed = 1'b0;
+  int act_first_delay = 0;                  // from the first cycle of west_oact_ready
+  int act_group_delay = 0;                  // before the first beat of every later group
+  int act_scale_delay = 0;                  // before every input-scale beat
+  int act_planned = -1;
+  longint act_due = 0;
 
   // array
   bit psum_go = 1'b0;
@@ -203,6 +214,7 @@ module epi_tb;
   int sexp_total = 0;
   int sexp_idx = 0;
   int sexp_mode = 0;
+  int sexp_stop = 0;
   bit sexp_held_valid = 1'b0;
   logic [127:0] sexp_held = '0;
 
@@ -377,6 +389,7 @@ module epi_tb;
     case (sexp_mode)
       0: west_sexp_ready <= 1'b1;
       1: west_sexp_ready <= (random_range(99) < 60);
+      3: west_sexp_ready <= (sexp_idx < sexp_stop);
       default: west_sexp_ready <= 1'b0;
     endcase
   endtask
@@ -403,10 +416,23 @@ module epi_tb;
     if (core_judge && rst_n && west_tbl_ready === 1'b1 && tables_closed)
       fail($sformatf("west_tbl_ready high while a layer runs (%0d of %0d beats accepted, %0d of %0d results out)",
                      psum_taken, layer_beats, res_idx, res_count));
-    if (core_judge && rst_n && west_tbl_ready !== 1'b1 && tables_held_open)
+    if (core_judge && rst_n && west_tbl_ready !== 1'b1 && tables_held_open && !tbl_word_held)
       fail("west_tbl_ready fell although no start was accepted");
+    if (tbl_word_held && sexp_idx >= tbl_held_stream_end) tbl_word_held = 1'b0;
+    if (core_judge && rst_n && tbl_word_held && west_tbl_ready === 1'b1) begin
+      fail($sformatf("west_tbl_ready high while table word %0d waits for the stream of bank %0d (%0d of %0d beats taken)",
+                     tbl_held_index, tbl_held_bank, sexp_idx, tbl_held_stream_end));
+      tbl_held_bank = -1;
+      tbl_word_held = 1'b0;
+    end
     if (west_tbl_valid && west_tbl_ready === 1'b1) begin
       if (tbl_offered >= 0) begin
+        if (west_tbl_addr >= 16'h2000 && west_tbl_addr <= 16'h23FF && int'(west_tbl_addr[9]) == tbl_held_bank
+            && sexp_idx < tbl_held_stream_end && !tbl_word_held) begin
+          tbl_word_held = 1'b1;
+          tbl_hold_began = 1'b1;
+          tbl_held_index = tbl_offered;
+        end
         tbl_taken++;
         progress = cycle;
       end
@@ -510,6 +536,18 @@ module epi_tb;
       return;
     end
     group = act_taken / ACT_BEATS;
+    if (act_directed && act_planned != act_taken && (act_taken > 0 || west_oact_ready === 1'b1)) begin
+      act_planned = act_taken;
+      if (act_taken == 0) act_due = cycle + act_first_delay;
+      else if (act_taken % ACT_BEATS == 0) act_due = cycle + act_group_delay;
+      else if (act_taken % ACT_BEATS == ACT_BEATS - 1) act_due = cycle + act_scale_delay;
+      else act_due = cycle;
+    end
+    if (act_directed && (act_planned != act_taken || cycle < act_due)) begin
+      west_oact_valid <= 1'b0;
+      act_offering = 1'b0;
+      return;
+    end
     if (act_late && act_taken % ACT_BEATS == 0 && group > 0 && act_hold_group != group && group % 2 == 1
         && psum_taken >= group * beats_per_group) begin
       act_hold_group = group;
@@ -710,6 +748,7 @@ module epi_tb;
     act_groups_taken = 0;
     act_hold_group = -1;
     act_hold_until = 0;
+    act_planned = -1;
     credits_granted = 0;
     psum_sent = 0;
     psum_taken = 0;
@@ -1205,6 +1244,142 @@ module epi_tb;
     closing_checks();
   endtask
 
+  // Layers of eight beats back to back, then layers whose activations and input scales come
+  // late, so that every credit of a layer, the first 15 included, waits for its group.
+  task automatic test_credits();
+    psum_gap_pct = 0;
+    act_gap_pct = 0;
+    tbl_gap_pct = 0;
+    sexp_mode = 0;
+    run_layer("credits", 0);
+    run_layer("credits", 1, 2);
+
+    act_directed = 1'b1;
+    act_first_delay = 40;
+    act_group_delay = 30;
+    act_scale_delay = 12;
+    run_layer("credits", 2);
+    act_first_delay = 25;
+    act_group_delay = 0;
+    act_scale_delay = 20;
+    run_layer("credits", 3, 1);
+    act_first_delay = 60;
+    act_group_delay = 45;
+    act_scale_delay = 3;
+    run_layer("credits", 4);
+    act_directed = 1'b0;
+    closing_checks();
+  endtask
+
+  function automatic int first_stat_word(int bank);
+    for (int i = 0; i < tbl_count; i++) begin
+      if (tbl_mem[i][143:128] >= 16'h2000 && tbl_mem[i][143:128] <= 16'h23FF && int'(tbl_mem[i][137]) == bank)
+        return i;
+    end
+    return -1;
+  endfunction
+
+  // Exponent streams that the loader holds while the next tables are loaded and the next layer
+  // is configured and started.
+  task automatic test_streams();
+    logic [31:0] status;
+    int held_bank;
+    int held_word;
+    int waited;
+    psum_gap_pct = 10;
+    act_gap_pct = 10;
+    tbl_gap_pct = 0;
+    sexp_mode = 1;
+
+    // three passes of one layer on the same data
+    for (int pass = 0; pass < 3; pass++) run_layer("streams", pass);
+
+    // weight maxima for the bank whose stream is held from its first beat
+    load_case("streams", 3);
+    fork
+      configure_layer();
+      load_tables();
+    join
+    start_layer();
+    sexp_stop = sexp_total - sexp_count;
+    sexp_mode = 3;
+    finish_layer();
+    held_bank = layer_bank;
+    load_case("streams", 4);
+    held_word = first_stat_word(held_bank);
+    tbl_held_bank = held_bank;
+    tbl_held_stream_end = sexp_total;
+    fork
+      configure_layer();
+      begin
+        tbl_taken = 0;
+        tbl_go = 1'b1;
+        waited = 0;
+        while (tbl_taken <= held_word && waited < 2000) begin
+          @(posedge clk);
+          waited++;
+        end
+        wait_clk(300);
+        if (tbl_taken != held_word + 1)
+          fail($sformatf("%0d table words taken while the stream of bank %0d is held, expected %0d", tbl_taken,
+                         held_bank, held_word + 1));
+        if (sexp_idx != sexp_stop)
+          fail($sformatf("%0d exponent beats taken while west_sexp_ready was low, expected %0d", sexp_idx, sexp_stop));
+        sexp_mode = 1;
+        while (tbl_taken < tbl_count) @(posedge clk);
+        tbl_go = 1'b0;
+      end
+    join
+    wait_stream();
+    tbl_held_bank = -1;
+    start_layer();
+    finish_layer();
+
+    // the next layer configured and started while the stream waits after 100 beats
+    load_case("streams", 5);
+    fork
+      configure_layer();
+      load_tables();
+    join
+    start_layer();
+    sexp_stop = sexp_total - sexp_count + 100;
+    sexp_mode = 3;
+    finish_layer();
+    held_bank = layer_bank;
+    load_case("streams", 6);
+    tbl_held_bank = held_bank;
+    tbl_held_stream_end = sexp_total;
+    tbl_hold_began = 1'b0;
+    fork
+      configure_layer();
+      load_tables();
+    join
+    if (!tbl_hold_began) fail($sformatf("the stream of bank %0d ended before its weight-maxima word was taken", held_bank));
+    start_layer();
+    reg_read32(REG_STATUS, status);
+    if (status[3] !== 1'b1 || status[4] !== 1'(held_bank))
+      fail($sformatf("STATUS %h while the stream of bank %0d is held", status, held_bank));
+    finish_layer();
+    if (sexp_idx != sexp_stop)
+      fail($sformatf("%0d exponent beats taken while west_sexp_ready was low, expected %0d", sexp_idx, sexp_stop));
+    refused_start();
+    reg_write32(REG_BANK, 32'(held_bank));
+    refused_start();
+    sexp_mode = 1;
+
+    // the layer after, whose exponents need the held word
+    load_case("streams", 7);
+    fork
+      configure_layer();
+      load_tables();
+    join
+    wait_stream();
+    tbl_held_bank = -1;
+    start_layer();
+    finish_layer();
+    closing_checks();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "small";
     power_up();
@@ -1215,9 +1390,11 @@ module epi_tb;
       "sustain32": test_sustained("sustain32");
       "registers": test_registers();
       "layers": test_layers();
-      "outliers": test_cases("outliers", 3);
+      "outliers": test_cases("outliers", 5);
       "boundary": test_cases("boundary", 6);
       "resets": test_resets();
+      "credits": test_credits();
+      "streams": test_streams();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

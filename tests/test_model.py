@@ -200,6 +200,73 @@ def test_width_leaves_other_channels():
     assert model.read_stat(0, 32) >> 16 == bf(9.0)
 
 
+def test_passes_with_folded_exponents_keep_their_exponents():
+    # X = 16 and W = 1 at alpha = 0.5 give e = 2 in every pass, since X is taken before
+    # smoothing and the loader supplies W before folding
+    maxima = [ONE] * 32
+    maxima[1] = bf(4.0)
+    maxima[2] = bf(0.25)
+    config = LayerConfig(columns=32, tokens=4, layer=0, bank=0, alpha=128)
+    psums = [[16] * 32 for _ in range(4)]
+    model = plain_model()
+    exponents = [0] * 32
+    passes = []
+    for _ in range(3):
+        load_columns(model, [column_word(exponent=e) for e in exponents])
+        load_weight_maxima(model, 0, maxima)
+        result = model.run_layer(config, [[0] * 8] * 4, [ONE] * 4, psums)
+        passes.append(result)
+        exponents = result.exponents
+
+    expected = [2] * 32
+    expected[1] = 1
+    expected[2] = 3
+    assert [result.exponents for result in passes] == [expected] * 3
+    assert passes[1].exponent_beats == passes[0].exponent_beats
+    assert model.read_stat(0, 0) >> 16 == bf(16.0)
+
+    # the smoothed values of the later passes are 16 / 2^e and stay the same
+    assert passes[1].results == passes[2].results
+    assert passes[1].outliers == passes[2].outliers
+    assert passes[1].results != passes[0].results
+
+
+def test_folded_weight_maximum_changes_the_exponent():
+    # the same pass with W folded by e = 2 (W = 4) gives e = 1, so the loader's W matters
+    model = plain_model()
+    load_weight_maxima(model, 0, [bf(4.0)] * 32)
+    result = model.run_layer(LayerConfig(columns=32, tokens=4, alpha=128), [[0] * 8] * 4, [ONE] * 4,
+                             [[16] * 32 for _ in range(4)])
+    assert result.exponents == [1] * 32
+
+
+def test_outlier_count_and_list_flags_are_independent():
+    # K = 8 terms with a list of two channels, then K = 2 with a list of six: the list's own
+    # flags select the BF16 outputs, bits [14:12] of an entry are ignored, and channel 0
+    # behind an empty entry stays an INT8 channel
+    model = plain_model()
+    load_weights(model, [[ONE] * 8] * 32)
+    model.load_table(0x3000 | 7, pack([EMPTY, 0x8000 | 9, 0x7000 | 17, EMPTY, EMPTY, 0x1000 | 20, EMPTY, EMPTY], 16))
+    model.load_table(0x3000 | 8, pack([5, EMPTY, 0x2000 | 6, 7, 0x8000 | 3, 2, 31, 0], 16))
+    assert model.listed_channels(7) == [None, None, 17, None, None, 20, None, None]
+    assert model.listed_channels(8) == [5, None, 6, 7, None, 2, 31, 0]
+
+    activations = [[ONE] * 8] * 4
+    psums = [[64] + [c for c in range(1, 32)] for _ in range(4)]
+    first = model.run_layer(LayerConfig(columns=32, tokens=4, outliers=8, layer=7), activations, [ONE] * 4, psums)
+    codes = [[min(127, round((p + 8) * 127 / 72)) for p in row] for row in psums]
+    for t in range(4):
+        codes[t][17] = 0
+        codes[t][20] = 0
+    assert first.results == expected_beats(codes, [bf(72.0 / 127)] * 4, 32)
+    assert first.outliers == [pack([0, 0, bf(25.0), 0, 0, bf(28.0), 0, 0], 16)] * 4
+
+    second = model.run_layer(LayerConfig(columns=32, tokens=4, outliers=2, layer=8), activations, [ONE] * 4, psums)
+    listed = [5, 6, 7, 2, 31, 0]
+    assert second.outliers == [pack([bf(7.0), 0, bf(8.0), bf(9.0), 0, bf(4.0), bf(33.0), bf(66.0)], 16)] * 4
+    assert all((second.results[0][0] >> (8 * c)) & 0xFF == 0 for c in listed if c < 16)
+
+
 # TABLE MAP
 
 def test_table_map_with_two_lanes():

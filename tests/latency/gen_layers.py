@@ -20,7 +20,9 @@ EMPTY_POSITION = 0x8000
 
 # LAYERS
 # Gaps are the share of cycles, in percent, in which a source holds its
-# valid low although it could send.
+# valid low although it could send. A pattern instead gives the cycle, counted
+# from a staging word's first beat, in which each of its eight beats is sent, so
+# that values arrive just after a partial word has been written.
 LAYERS = [
     {"columns": 64, "tokens": 32, "outliers": 3, "list": [5, 40], "psum_gap": 0, "oact_gap": 0},
     {"columns": 32, "tokens": 32, "outliers": 8, "list": [], "psum_gap": 0, "oact_gap": 0},
@@ -30,6 +32,12 @@ LAYERS = [
     {"columns": 128, "tokens": 16, "outliers": 2, "list": [64], "psum_gap": 70, "oact_gap": 50},
     {"columns": 4096, "tokens": 8, "outliers": 1, "list": [4095], "psum_gap": 0, "oact_gap": 0},
     {"columns": 64, "tokens": 16, "outliers": 4, "list": [], "psum_gap": 90, "oact_gap": 0},
+    {"columns": 32, "tokens": 8, "outliers": 2, "list": [9], "psum_gap": 0, "oact_gap": 0,
+     "pattern": [0, 10, 40, 41, 42, 43, 44, 45]},
+    {"columns": 64, "tokens": 8, "outliers": 8, "list": [], "psum_gap": 0, "oact_gap": 0,
+     "pattern": [0, 1, 9, 17, 25, 33, 41, 49]},
+    {"columns": 32, "tokens": 8, "outliers": 0, "list": [], "psum_gap": 0, "oact_gap": 0,
+     "pattern": [0, 14, 15, 16, 29, 30, 31, 60]},
 ]
 
 
@@ -72,6 +80,8 @@ def make_layer(rng, index, spec, lines):
 
     lines.append(f"layer {columns} {tokens} {ocount} {index} {bank} 128 "
                  f"{spec['psum_gap']} {spec['oact_gap']}")
+    if "pattern" in spec:
+        lines.append("pattern " + " ".join(str(offset) for offset in spec["pattern"]))
 
     # TABLES
     for block in range(blocks):

@@ -103,6 +103,8 @@ module latency_tb;
     int alpha;
     int psum_gap;
     int oact_gap;
+    bit patterned;
+    int pattern [8];                        // send cycle of each beat of a word
     int first_table;
     int tables;
     int first_oact;
@@ -143,6 +145,7 @@ module latency_tb;
         "layer": begin
           count = $fscanf(fd, "%d %d %d %d %d %d %d %d", layer.columns, layer.tokens, layer.outliers,
                           layer.list, layer.bank, layer.alpha, layer.psum_gap, layer.oact_gap);
+          layer.patterned = 1'b0;
           layer.first_table = table_addr.size();
           layer.first_oact = oact_data.size();
           layer.first_beat = psum_data.size();
@@ -150,6 +153,11 @@ module latency_tb;
           latency_pkg::layer_first_beat.push_back(psum_data.size());
           latency_pkg::layer_first_group.push_back(groups);
           latency_pkg::layer_count++;
+        end
+        "pattern": begin
+          count = $fscanf(fd, "%d %d %d %d %d %d %d %d", layer.pattern[0], layer.pattern[1], layer.pattern[2],
+                          layer.pattern[3], layer.pattern[4], layer.pattern[5], layer.pattern[6], layer.pattern[7]);
+          layer.patterned = 1'b1;
         end
         "tbl": begin
           count = $fscanf(fd, "%h %h", addr, word);
@@ -262,7 +270,8 @@ module latency_tb;
   endtask
 
   // ARRAY
-  // The array spends a credit in any cycle after the one in which it arrived.
+  // The array spends a credit in any cycle after the one in which it arrived. With a pattern,
+  // each word starts 20 cycles after the previous one ends, so its partial writes stand alone.
   int credits_granted = 0;
   int beats_sent = 0;
   int results_seen = 0;
@@ -278,17 +287,29 @@ module latency_tb;
 
   task automatic send_psums(layer_t layer);
     int sent = 0;
+    longint word_start = -1;
+    bit due;
     while (sent < layer.beats) begin
       @(posedge clk);
       #0.2;
       if (credits_granted - beats_sent > CREDITS) begin
         fail($sformatf("the array holds %0d credits", credits_granted - beats_sent));
       end
-      if (credits_granted > beats_sent && percent() >= layer.psum_gap) begin
+      if (layer.patterned && word_start < 0) begin
+        word_start = cycle + 20;
+      end
+      due = 1'b0;
+      if (credits_granted > beats_sent) begin
+        due = layer.patterned ? cycle >= word_start + layer.pattern[sent % 8] : percent() >= layer.psum_gap;
+      end
+      if (due) begin
         north_psum_valid = 1'b1;
         north_psum_data = psum_data[layer.first_beat + sent];
         beats_sent++;
         sent++;
+        if (sent % 8 == 0) begin
+          word_start = -1;
+        end
       end else begin
         north_psum_valid = 1'b0;
         north_psum_data = 'x;
@@ -337,8 +358,14 @@ module latency_tb;
     end else begin
       pass();
     end
-    $display("layer %0d: N = %0d, TOKENS = %0d, gaps %0d%% and %0d%%, done at cycle %0d", index,
-             layer.columns, layer.tokens, layer.psum_gap, layer.oact_gap, cycle);
+    if (layer.patterned) begin
+      $display("layer %0d: N = %0d, TOKENS = %0d, beats of a word at cycles %0d %0d %0d %0d %0d %0d %0d %0d, done at cycle %0d",
+               index, layer.columns, layer.tokens, layer.pattern[0], layer.pattern[1], layer.pattern[2],
+               layer.pattern[3], layer.pattern[4], layer.pattern[5], layer.pattern[6], layer.pattern[7], cycle);
+    end else begin
+      $display("layer %0d: N = %0d, TOKENS = %0d, gaps %0d%% and %0d%%, done at cycle %0d", index,
+               layer.columns, layer.tokens, layer.psum_gap, layer.oact_gap, cycle);
+    end
   endtask
 
   // SUMMARY
