@@ -431,9 +431,11 @@ Slice
 
 * Height 856 rows (231.12 um). A lane's SRAM column is 42 um (256x32 column
   words, nearest the north edge) + 84 um (256x128 outlier weights) + 84 um
-  (256x128 staging) = 210 um, flush with the north edge, which leaves 78 rows
-  (21.12 um) at the south edge for slice control and the south interface.
-  Every SRAM origin is a multiple of 48 nm, so the M4 pins sit on M4 tracks.
+  (256x128 staging) = 210 um, flush with the north edge. The SRAMs of a
+  column stand 0.96 um apart, since abutted SRAMs left a spacing marker at
+  the lowest pin of the upper one, and 19.2 um (71 rows) remain at the south
+  edge for slice control and the south interface. Every SRAM origin is a
+  multiple of 48 nm, so the M4 pins sit on M4 tracks.
 * Width from the area: (12,640 um2 of SRAM + the scan netlist's cells +
   about ten taps a row) / 0.63. The netlist of the first placements has
   about 7,800 um2 of cells after the scan swap, which gives 142.236 um where
@@ -450,29 +452,37 @@ Slice
   other port, ``clk`` at the middle and the eight scan chains in eighths,
   lies on the south edge. Pins are on M5.
 * Signals route on M2 to M6 (the clock on M4 to M6). The grid has M1 and M2
-  rails, M5 straps (0.12 um at 5.4 um) over the rows and SRAMs, joined to the
+  rails, M5 straps (0.12 um at 2.7 um) over the rows and SRAMs, joined to the
   SRAMs' M4 pins, and M6 straps (0.288 um at 5.4 um) that are the slice's
   supply pins.
 
 Top
 ~~~
 
-* Width 2.052 um + 4 W + 3 x 9.99 um + 2.052 um and height 4.86 um (north
-  strip, 18 rows) + 231.12 um (slices) + 120.15 um (band), which is 603.018
-  x 356.13 um for W = 142.236 um (1.69:1). The slices stand at x = 2.052 +
-  k (W + 9.99) um, so the channels between them are 9.99 um.
+* Width 2.16 um + 4 W + 3 x 9.828 um + 2.16 um and height 4.86 um (north
+  strip, 18 rows) + 231.12 um (slices) + 120.96 um (band, 448 rows), which is
+  602.748 x 356.94 um for W = 142.236 um (1.69:1). The slices stand at
+  x = 2.16 + k (W + 9.828) um, y = 120.96 um, so the channels between them
+  are 9.828 um. Every slice origin is a multiple of 0.432 um in x and 2.16 um
+  in y, where sites and rows meet the M4 and M5 tracks (0.048 um), so the
+  slice pins lie on the top's tracks.
+* The slice abstract closes M1 to M6 over the whole slice. M5, the pin
+  layer, is opened 0.24 um deep along the north and south edges, so that the
+  top's wires can land on the pins from outside.
 * The band was planned at 100 um. At that height the trial global route
   overflowed by about 5,200 tracks around the statistics SRAMs, which only
   M6 crosses from east to west and whose read data meets in one crossbar;
   band heights of 108, 111, 115, 120 and 124 um left 476, 111, 280, 37 and
-  26 tracks. 120.15 um is used until the crossbar is split by SRAM.
+  26 tracks. 120.96 um, the next height on the slices' track grid above
+  120 um, is used until the crossbar is split by SRAM.
 * The band holds the four 256x256 statistics SRAMs along the south edge, the
   two 128x64 list SRAMs at the west end, the register block at the east end
   and the token-scale unit in the middle.
 * Signals route on M2 to M7 (the clock on M4 to M7). The M7 track grid starts
   at x = 0.016 um with a pitch of 0.064 um; every third track (x = 0.144 +
   0.192 k um) carries a routing blockage one wire wide over the full height,
-  so the chip's buses own those tracks.
+  so the chip's buses own those tracks. The first M7 strap stands on the
+  fourth track, since on the first its via enclosures left the die.
 * The grid has M1 and M2 rails, M5 and M6 straps, M7 straps one track wide on
   free tracks, M8 straps (0.288 um at 5.4 um) exactly over the slices' M6
   pin straps and joined to them by V6 and V7 stacks on free M7 tracks, and

@@ -1,20 +1,20 @@
 # CLOCK TREE
 set_routing_layers -signal $signal_layers -clock $clock_layers
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable
+  -sink_clustering_enable {*}[tool_options clock_tree]
 
-# The port budgets count from the mean clock arrival at the registers, which the
+# The port budgets count from the clock arrival at the registers, which the
 # constraints read only once the tree is built, so they are read again here.
-set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC)
-set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_stage_constraints
 
 # REPAIR
-estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
 # REPORTS
 estimate_parasitics -placement
+read_stage_constraints
 report_stage $out_dir 3_cts

@@ -36,7 +36,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # MACROS
 # Each lane owns a column of its three SRAMs, column words at the north edge, then
-# outlier weights, then staging, abutting. Lanes 0 and 1 face each other across their
+# outlier weights, then staging. Lanes 0 and 1 face each other across their
 # shared logic, as do lanes 2 and 3, so the columns of lanes 1 and 2 stand back to back
 # at the middle and those of lanes 0 and 3 lie flush with the west and east edges.
 # Every y is a multiple of 48 nm, which puts the M4 pins on their tracks.
@@ -64,6 +64,9 @@ foreach inst $wide_macros {
   }
 }
 
+# A gap of 0.96 um between SRAMs of a column keeps the lowest pins of the upper one
+# clear of the obstruction of the lower one; abutted, each stack left a spacing marker.
+set stack_gap 0.96
 set dbu [dbu_per_micron]
 foreach lane {0 1 2 3} {
   lassign [dict get $lane_columns $lane] edge orient
@@ -88,7 +91,7 @@ foreach lane {0 1 2 3} {
       set x [expr {$edge - $width}]
     }
     place_fixed_macro $inst $x $y $orient
-    set top $y
+    set top [expr {$y - $stack_gap}]
   }
 }
 
@@ -105,8 +108,10 @@ foreach inst [concat $column_words $wide_macros] {
 
 # POWER GRID
 # M1 and M2 rails, M5 straps across the rows and over the SRAMs, where they take the
-# M4 supply pins, and M6 straps that are the slice's supply pins. The M6 pitch is also
-# that of the top's M8 straps, which lie over these.
+# M4 supply pins, and M6 straps that are the slice's supply pins. The M5 pitch is half
+# the M6 pitch: at 5.4 um the static drop was 0.57% on VDD and 0.64% on VSS, over
+# the slice's limit of 0.5%. The M6 pitch is also that of the top's M8 straps, which
+# lie over these.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -115,7 +120,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -12,8 +12,10 @@ write_chains $out_dir/scan_chains.txt $chains
 global_connect
 
 # REPAIR
+# Every port gets its own buffer, so that the port's load and drive stay the cell's.
+buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan_enable
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0

@@ -1,7 +1,8 @@
 # LIBRARIES
-set corner [expr {[info exists ::env(LAYOUT_CORNER)] ? $::env(LAYOUT_CORNER) : "SS"}]
+set corners [layout_corners]
+set corner [lindex $corners 0]
 set macro_masters {fakeram7_256x32 fakeram_256x128}
-read_kit_libraries $corner $macro_masters
+read_kit_libraries $corners $macro_masters
 
 # THREADS
 set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
@@ -15,3 +16,22 @@ set supply_pin_layer M6
 
 # RC
 set_kit_rc
+
+# ROUTING
+set bottom_route_layer M2
+set top_route_layer M6
+set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.2}
+# Each Vt has its own decap and fill, which continue its implant.
+set decap_cells {}
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+
+# MARGINS
+# Hold inside the slice reads a few ps worse in flat timing than alone.
+set setup_margin 0
+set hold_margin 10

@@ -6,15 +6,17 @@ set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 
 # OUTLINE
-# The slices stand side by side along the north edge, 2 um from the west and east
-# edges and 9.99 um apart (185 sites). Below them a band of 445 rows (120.15 um) holds
+# The slices stand side by side along the north edge, 2.16 um from the west and east
+# edges and 9.828 um apart (182 sites). Below them a band of 448 rows (120.96 um) holds
 # the SRAMs and the top's logic, and above them a strip of 18 rows (4.86 um) holds the
-# north logic. Only M6 runs east and west over the 84 um tall statistics SRAMs, and
+# north logic. Each slice's origin lies on a multiple of 0.432 um in x and 2.16 um in
+# y, where the sites and rows meet the M4 and M5 tracks, so that the slice's pins lie
+# on the top's tracks; off the tracks the router found no access to them. Only M6 runs east and west over the 84 um tall statistics SRAMs, and
 # with a band of 100 um the trial global route overflowed by about 5,000 tracks; with
 # 120 um the 36 um above the SRAMs carry the band's horizontal wires.
-set edge_space [expr {38 * $site_width}]
-set channel [expr {185 * $site_width}]
-set band_height [expr {445 * $row_height}]
+set edge_space [expr {40 * $site_width}]
+set channel [expr {182 * $site_width}]
+set band_height [expr {448 * $row_height}]
 set strip_height [expr {18 * $row_height}]
 set die_width [expr {2 * $edge_space + 4 * $slice_width + 3 * $channel}]
 set die_width [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]
@@ -65,10 +67,12 @@ set sram_x [list \
 foreach inst $statistics x $sram_x orient {MY MY R0 R0} {
   place_fixed_macro $inst [snap $x $site_width] 0.0 $orient
 }
+# The list SRAMs stand 0.96 um apart, which keeps the upper one's lowest pin clear of
+# the lower one's obstruction.
 set y 0.0
 foreach inst [macros_of fakeram7_128x64] {
   place_fixed_macro $inst 0.0 $y MY
-  set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+  set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu) + 0.96}]
 }
 
 # ROWS AND TAPS
@@ -124,7 +128,9 @@ set m7_pitch [expr {[$m7 getPitch] / double($dbu)}]
 set m7_first [expr {[lindex [$m7_grid getGridX] 0] / double($dbu)}]
 set m7_strap_pitch [expr {42 * $m7_pitch}]
 set m7_strap_spacing [expr {21 * $m7_pitch - $m7_width / double($dbu)}]
-set m7_strap_offset [expr {$m7_first + ($reserved_track_phase + 1) % 3 * $m7_pitch}]
+# The first strap stands three tracks in from the west edge: on the first track its V6
+# and V7 enclosures reached 11 nm outside the die.
+set m7_strap_offset [expr {$m7_first + (($reserved_track_phase + 1) % 3 + 3) * $m7_pitch}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer -starts_with $first_net
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins

@@ -32,8 +32,10 @@ if {$stitched != [llength [scan_flops]]} {
 global_connect
 
 # REPAIR
+# Every port gets its own buffer, so that the port's load and drive stay the cell's.
+buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan_enable
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0

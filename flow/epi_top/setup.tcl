@@ -1,10 +1,13 @@
 # LIBRARIES
-set corner [expr {[info exists ::env(LAYOUT_CORNER)] ? $::env(LAYOUT_CORNER) : "SS"}]
+set corners [layout_corners]
+set corner [lindex $corners 0]
 set macro_masters {fakeram7_256x256 fakeram7_128x64}
-read_kit_libraries $corner $macro_masters
+read_kit_libraries $corners $macro_masters
 set slice_views $::env(LAYOUT_SLICE_VIEWS)
 read_lef $slice_views/epi_slice.lef
-read_liberty $slice_views/epi_slice_$corner.lib
+foreach view_corner $corners {
+  read_corner_liberty $corners $view_corner $slice_views/epi_slice_$view_corner.lib
+}
 
 # THREADS
 set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
@@ -22,3 +25,21 @@ set reserved_track_phase 2
 
 # RC
 set_kit_rc
+
+# ROUTING
+set bottom_route_layer M2
+set top_route_layer M7
+set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+# Each Vt has its own decap and fill, which continue its implant.
+set decap_cells {}
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+
+# MARGINS
+set setup_margin 0
+set hold_margin 10

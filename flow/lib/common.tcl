@@ -24,7 +24,9 @@ proc ports_matching {ports pattern} {
 }
 
 # LIBRARIES
-proc read_kit_libraries {corner macros} {
+# With several corners each is defined and gets its own Liberty; the first corner
+# given is the one that a single-corner session reads.
+proc read_kit_libraries {corners macros} {
   global platform_dir lib_dir
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
@@ -33,21 +35,96 @@ proc read_kit_libraries {corner macros} {
   foreach macro $macros {
     read_lef $platform_dir/lef/$macro.lef
   }
-  foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      foreach file [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2?????.lib*]] {
-        if {[string match *250407* $file]} {
-          continue
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set files {}
+    foreach vt {LVT RVT SLVT} {
+      foreach group {AO INVBUF OA SIMPLE} {
+        foreach file [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2?????.lib*]] {
+          if {[string match *250407* $file]} {
+            continue
+          }
+          lappend files $file
         }
-        read_liberty $file
+      }
+      lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    # The macros have a typical view only; the constraints derate them.
+    foreach macro $macros {
+      lappend files $lib_dir/$macro.lib
+    }
+    foreach file $files {
+      read_corner_liberty $corners $corner $file
+    }
+  }
+}
+
+proc read_corner_liberty {corners corner file} {
+  if {[llength $corners] > 1} {
+    read_liberty -corner $corner $file
+  } else {
+    read_liberty $file
+  }
+}
+
+proc read_corner_parasitics {corners spef} {
+  if {[llength $corners] > 1} {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
+# Router markers and nets without wires, for the route stage's metrics.
+proc route_metrics {out_dir name drc_report} {
+  set markers 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    foreach line [split [read $file] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
       }
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    close $file
+  } else {
+    error "no router report $drc_report"
   }
-  # The macros have a typical view only; the constraints derate them.
-  foreach macro $macros {
-    read_liberty $lib_dir/$macro.lib
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins > 1 && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
   }
+  set file [open $out_dir/$name.metrics a]
+  puts $file "router_markers $markers"
+  puts $file "unrouted_nets $unrouted"
+  close $file
+}
+
+# Case analysis holds scan_en, and repair passes constant nets by, so the enable's
+# tree is repaired with the hold lifted. The slew margin covers the step from
+# estimated to extracted wires, where the SE pins of the slice first read 364 ps
+# against the 320 ps limit.
+proc repair_design_with_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 20
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Stages repair at the slow and the fast corner; a view or a picture reads one.
+proc layout_corners {} {
+  if {[info exists ::env(LAYOUT_CORNER)]} {
+    return [list $::env(LAYOUT_CORNER)]
+  }
+  return {SS FF}
 }
 
 # The list comes from the approved cell list. Flops without a scan twin are barred on
@@ -125,4 +202,23 @@ proc report_stage {out_dir name} {
   puts $file "core_area_um2 [format %.1f [expr {[$core dx] * double([$core dy]) / $um2}]]"
   puts $file "utilization_pct [format %.2f $utilization]"
   close $file
+}
+
+# Behind the clock tree the budgets count from the register whose arrival is nearest
+# the mean, which is chosen when the constraints are read: read them again after each
+# change of parasitics.
+proc read_stage_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(LAYOUT_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# TOOL OPTIONS
+# Options of the router's own, by step, come from the tool folder's hook file; without
+# it every step runs on OpenROAD's options alone.
+proc tool_options {step} {
+  return {}
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
 }

@@ -31,9 +31,23 @@ switch $stage {
     apply_dont_use
     source $level_dir/clock.tcl
   }
+  grt {
+    read_db $out_dir/3_cts.odb
+    read_stage_constraints
+    apply_dont_use
+    source $flow_dir/lib/global_route.tcl
+  }
+  route {
+    read_db $out_dir/4_grt.odb
+    read_stage_constraints
+    apply_dont_use
+    source $flow_dir/lib/detail_route.tcl
+  }
   default {
     error "unknown stage $stage"
   }
 }
 
-save_stage $out_dir $::env(LAYOUT_NAME)
+if {$stage ne "route"} {
+  save_stage $out_dir $::env(LAYOUT_NAME)
+}

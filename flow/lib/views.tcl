@@ -13,16 +13,22 @@ set clock_tree [expr {[info exists ::env(LAYOUT_CLOCK_TREE)] && $::env(LAYOUT_CL
 if {$clock_tree} {
   set ::clock_tree_built 1
 }
+# A routed slice is timed on its extracted parasitics, a placed one on estimates.
+if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
+  read_spef $::env(LAYOUT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 read_sdc $::env(LAYOUT_SDC)
 if {$clock_tree} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
 write_timing_model -library_name ${level}_$corner $out_dir/${level}_$corner.lib.part
 file rename -force $out_dir/${level}_$corner.lib.part $out_dir/${level}_$corner.lib
 
 # ABSTRACT
-# Every layer that the slice uses is closed over its whole area; only the pins stay open.
+# Every layer that the slice uses is closed over its whole area; the pin edges are
+# opened afterwards, outside the router.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
+  write_abstract_lef -bloat_occupied_layers $out_dir/$level.closed.lef
 }
