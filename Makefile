@@ -100,24 +100,25 @@ ifndef LAYOUT_RUN
 endif
 
 ifdef SLICE_OUT
-$(SLICE_OUT)/cell_report.txt: $(SLICE_OUT)/2_place.def $(DONT_USE) scripts/cell_report.py
-	$(CELL_REPORT) --allow '$(SLICE_MACROS)' --out $@ $<
+$(SLICE_OUT)/cell_report.txt: $(SLICE_OUT)/final.odb $(DONT_USE) scripts/cell_report.py
+	$(CELL_REPORT) --allow '$(SLICE_MACROS)' --out $@ $(SLICE_OUT)/final.def
 
-$(TOP_OUT)/cell_report.txt: $(TOP_OUT)/2_place.def $(DONT_USE) scripts/cell_report.py
-	$(CELL_REPORT) --allow '$(TOP_MACROS) epi_slice' --out $@ $<
+$(TOP_OUT)/cell_report.txt: $(TOP_OUT)/final.odb $(DONT_USE) scripts/cell_report.py
+	$(CELL_REPORT) --allow '$(TOP_MACROS) epi_slice' --out $@ $(TOP_OUT)/final.def
 
 cells-layout: $(SLICE_OUT)/cell_report.txt $(TOP_OUT)/cell_report.txt
 endif
 
 # CONTINUOUS INTEGRATION
 # Unit and own checks, the sign-off bench with mutants at both levels, the flow at full
-# size as far as it goes, the early sign-off of each placed level and the floorplan check.
+# size through detailed routing and GDS, the checks of the routed layouts and their
+# netlists, and the macros and grid checks of the sign-off on both routed levels.
 SIGNOFF ?= signoff
 CI_LEVELS := epi_slice epi_top
 
-.PHONY: ci ci-tests ci-units ci-bench ci-layout ci-early
+.PHONY: ci ci-tests ci-units ci-bench ci-layout ci-netlist ci-signoff check-route
 
-ci: ci-tests ci-units ci-bench ci-layout ci-early
+ci: ci-tests ci-units ci-bench ci-layout ci-netlist ci-signoff
 
 ci-tests:
 	$(PYTHON) -m pytest -q tests
@@ -127,11 +128,25 @@ ci-units: lane-test slice-test latency xprop
 ci-bench:
 	$(foreach level,$(CI_LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench,mutants &&) true
 
-ci-layout: synth cells layout-slice layout-views layout-top cells-layout check-floorplan
+# Router markers, unrouted nets and negative slack fail unless signoff/pending lists them.
+check-route: $(SLICE_OUT)/final.odb $(TOP_OUT)/final.odb
+	$(PYTHON) scripts/check_route.py --level epi_slice --metrics $(SLICE_OUT)/$(SLICE_FINAL_STAGE).metrics
+	$(PYTHON) scripts/check_route.py --level epi_top --metrics $(TOP_OUT)/$(TOP_FINAL_STAGE).metrics
 
-# Legal macros and connected supplies are judged on the placed layouts until they route.
-ci-early: ci-layout
-	$(SIGNOFF) run signoff/epi_slice.toml --early $(SLICE_OUT)/2_place.def
-	$(SIGNOFF) run signoff/epi_top.toml --early $(TOP_OUT)/2_place.def
-	$(SIGNOFF) run signoff/epi_slice.toml --only macros,grid -D layout_def=$(SLICE_OUT)/2_place.def
-	$(SIGNOFF) run signoff/epi_top.toml --only macros,grid -D layout_def=$(TOP_OUT)/2_place.def
+ci-layout: synth cells layout-slice layout-views layout-top cells-layout check-floorplan check-route check-bumps
+
+ci-netlist: ci-layout
+	$(MAKE) scan-flush scan-flush-cases equiv equiv-cases flat-timing flat-timing-cases
+
+ci-signoff: ci-layout
+	$(foreach level,$(CI_LEVELS),$(SIGNOFF) run signoff/$(level).toml --only macros,grid --out $(BUILD)/signoff/$(level).layout &&) true
+
+# SIGN-OFF
+# Every level from the RTL to GDS, the own checks of the routed layouts and netlists,
+# and the whole sign-off of the slice and then of the top, which needs the slice's pass.
+.PHONY: signoff
+
+signoff: ci-layout
+	$(MAKE) scan-flush equiv flat-timing
+	$(SIGNOFF) run signoff/epi_slice.toml
+	$(SIGNOFF) run signoff/epi_top.toml

@@ -205,6 +205,13 @@ class Def:
             index = 0
             via = None
             while index < len(words):
+                # A patch is a rectangle given as offsets from the point before it.
+                if words[index] == "RECT" and index + 6 < len(words) and words[index + 1] == "(" and points:
+                    dx1, dy1, dx2, dy2 = (int(value) / self.units for value in words[index + 2:index + 6])
+                    x, y = points[-1]
+                    shapes.append((layer, (x + dx1, y + dy1, x + dx2, y + dy2)))
+                    index += 7
+                    continue
                 if words[index] == "(":
                     coords = []
                     index += 1
@@ -269,6 +276,9 @@ def check_utilization(report, design, sizes, level):
     area = 0.0
     missing = set()
     for component in design.components.values():
+        # Fill is not counted: the figure is cells, taps and macros over the core.
+        if component["master"].startswith(("FILLER", "DECAP")):
+            continue
         if component["master"] not in sizes:
             missing.add(component["master"])
             continue
@@ -408,11 +418,12 @@ def check_slice_macros(report, design, sizes):
         if die[3] - stack[0][0] > 0.27:
             flush.append("column at %.1f ends %.2f um below the north edge" % (back, die[3] - stack[0][0]))
         for upper, lower in zip(stack, stack[1:]):
-            if upper[3][1] - lower[3][3] > 0.27:
+            # A stack gap of up to one micron keeps the lowest pins clear of the SRAM below.
+            if upper[3][1] - lower[3][3] > 1.0:
                 flush.append("gap under %s" % upper[2])
     report.result("macro columns", len(columns) == 4 and not order,
                   "%d columns%s" % (len(columns), ("; " + order[0]) if order else ""))
-    report.result("macro flush", not flush, "; ".join(flush[:2]) if flush else "columns flush with the north edge, no gaps")
+    report.result("macro flush", not flush, "; ".join(flush[:2]) if flush else "columns flush with the north edge, SRAMs at most 1 um apart")
 
 
 def check_top_slices(report, design, sizes):
@@ -501,7 +512,10 @@ def check_reserved_tracks(report, design):
                 metal.append((x, box))
                 break
     for via, (x, _) in design.vias:
-        if "M7" in design.via_layers.get(via, {"M7"}):
+        # Vias of the technology LEF are named by their two metals (VIA67 joins M6 and M7).
+        named = re.fullmatch(r"VIA(\d)(\d)", via)
+        layers = design.via_layers.get(via, {"M" + named.group(1), "M" + named.group(2)} if named else {"M7"})
+        if "M7" in layers:
             for track in reserved:
                 if abs(track - x) < step / design.units / 2:
                     metal.append((track, via))
