@@ -67,3 +67,14 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["rcp_data[15]", "rcp_data[31]", "rcp_data[47]", "rcp_data[63]"]
+reason = "the four reciprocals are magnitudes (127 / A), so their sign bits are zero and the quantizer reads bits 14 to 0 only"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_blocks[8]"]
+reason = "the slice keeps the last block index cfg_blocks - 1 in eight bits, which bit 8 cannot change over the legal range of 1 to 256 blocks"

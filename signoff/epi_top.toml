@@ -1,4 +1,4 @@
-include = "signoff/epi_top.limits.toml"
+include = ["signoff/epi_top.limits.toml", "signoff/epi_top.bumps.toml"]
 design = "designs/epi_top.json"
 
 # CI points this at the placed layout with -D layout_def=...
@@ -45,3 +45,33 @@ name = "epi_slice"
 lef = "build/epi_slice/layout/epi_slice.lef"
 gds = "build/epi_slice/layout/final.gds"
 lib = { slow = "build/epi_slice/layout/epi_slice_SS.lib", typical = "build/epi_slice/layout/epi_slice_TT.lib", fast = "build/epi_slice/layout/epi_slice_FF.lib" }
+
+# CROSSINGS
+# The register port crosses between reg_clk and clk with a four-phase level handshake
+# (specification, Clocks and resets).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_side.request_level", "u_regs.acknowledge_level"]
+reason = "request and acknowledge levels of the register handshake, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_side.held_write", "u_reg_side.held_wdata", "u_reg_side.held_addr"]
+reason = "held in the reg_clk domain while the request is up; the core copies them once its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "held in the clk domain until the acknowledge is seen; the register side copies it once its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted and released through a two-flop synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "register-port reset, asserted and released through a two-flop synchronizer in each clock domain"
