@@ -121,3 +121,81 @@ results or lose data, and major where a target would be missed.
        stage 1.
      - Model tests ``tests/test_arith.py``; every bench run uses distinct
        token input scales.
+
+Second review
+-------------
+
+A second reading of the plan, again against the requirements alone, gave
+six more cases. Each was worked on the design as it stood: a directed test
+was added first, and the design was changed only where the test failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R11
+     - critical
+     - The plan held back only returned credits. With a late activation
+       stream the array spends the first 15 credits on beats whose
+       activations and input scales are not yet in the slices, and a layer
+       of 8 beats leaves the array 7 credits for the next layer.
+     - Already so in the design: every credit, the first 15 included, waits
+       for its group's fifth activation beat and stops at the layer's last
+       beat. The specification and the interface note now say so.
+     - Bench run ``test=credits`` (layers of 8 beats back to back, and
+       activations 3 to 60 cycles late, every credit checked against the
+       layer and its group).
+   * - R12
+     - critical
+     - A table load into the statistics bank whose exponents still stream
+       west changes the weight maxima under the stream, so the loader folds
+       wrong exponents.
+     - A weight-maxima word for a bank that is streaming, or waits to
+       stream, stays in the west port register with ``west_tbl_ready`` low
+       until that stream ends; the loader must keep taking exponents
+       meanwhile.
+     - Bench run ``test=streams``, layers 3 to 7 (failed before the fix,
+       with 29 exponent beats read as zero).
+   * - R13
+     - critical
+     - The next layer's N, ALPHA and outlier list, written and started
+       while the loader stalls the previous layer's stream, change the
+       exponents still to be streamed.
+     - Already so in the design: at end the exponent unit copies N, ALPHA,
+       the bank and the list, and the write-back and the whole stream use
+       the copy.
+     - Bench run ``test=streams``, layers 5 and 6 (stall after 100 of 256
+       beats, every setting changed, all beats compared).
+   * - R14
+     - major
+     - One outlier count serves the dot product of layer L and the output
+       list of layer L + 1, which can differ.
+     - Already so in the design: ``OUTLIERS`` counts the layer's own
+       dot-product terms, and list positions carry their own empty flag.
+     - Bench run ``test=outliers``, layers 3 and 4 (8 outliers with 2
+       listed channels, then 2 with 6); model test of the flags.
+   * - R15
+     - critical
+     - The plan did not say whether the statistics are taken before or after
+       smoothing; with folded weights the exponent would alternate between
+       passes.
+     - Column maxima are taken before the smoothing exponent is applied, and
+       the loader supplies the weight maximum before folding.
+     - Model tests of three passes with folded exponents; bench run
+       ``test=streams``, layers 0 to 2; the slice unit test compares column
+       maxima with the unsmoothed values.
+   * - R16
+     - critical
+     - The plan rewrote a gapped word at its first beat's 15th cycle and
+       then only when complete, so a later beat of the word could wait 42
+       cycles.
+     - Already so in the design: the drain times the oldest value not yet
+       written and rewrites the word when it reaches its limit. The lane
+       pipeline text now says so.
+     - Slice unit test, gapped run (the case's pattern and five random
+       ones, every value within 15 cycles); ``make latency`` layers 8 to 10.
