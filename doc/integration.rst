@@ -9,8 +9,9 @@ and what the block assumes of them.
 Placement and outline
 ---------------------
 
-* The outline is about 595 x 336 um in the first placement and is computed
-  by the layout scripts from the netlist, so it moves with the cell count.
+* The outline is 602.748 x 356.94 um in the first routed layout and is
+  computed by the layout scripts from the netlist, so it moves with the slice's
+  cell count.
   The partial-sum pins lie along the north edge, each slice's 128 bits above
   that slice; the west streams on the west edge, the register port on the
   east edge, and the results, ``clk``, the resets and the scan pins on the
@@ -24,14 +25,21 @@ Placement and outline
 Power
 -----
 
-* The block's supply pins are its M9 straps (1.6 um wide at a 25 um pitch).
-  The drop budget inside the block is 2.5% at the top and 0.5% in each
-  slice, from the chip's bumps. The analysis assumes an interleaved VDD and
-  VSS bump array at 50 um or less per rail, each bump feeding the M9 straps
-  beneath its pad at several points. A coarser bump array needs a new
-  analysis.
-* SRAM power for the analysis is taken as 2.5 mW (256x128), 1.0 mW
-  (256x32), 4.0 mW (256x256) and 0.8 mW (128x64).
+* The block's supply pins are its M9 straps (1.6 um wide at a 25 um pitch,
+  VDD and VSS alternating). The drop budget inside the block is 2.5% at the
+  top and 0.5% in each slice.
+* Bump assumption: each rail has bumps on a 50 um grid over the whole
+  outline, the VSS rows 25 um from the VDD rows. Each bump's pad is 16 um
+  square and centred on an M9 strap of its own rail, on every other strap of
+  that rail, so that pads of one rail stand 50 um apart in both directions.
+  The drop analysis feeds each strap at three points under each pad
+  (``signoff/epi_top.bumps.toml``, written by ``scripts/bump_sources.py``
+  from the routed grid). A coarser bump array, or pads off the straps, needs
+  a new analysis.
+* Each slice is fed at its M6 pin straps by the top's M8 straps above them.
+* SRAM power comes from the SRAM models' Liberty views at the workload's
+  activity: 38.8 mW of the slice's 66.5 mW in the first whole sign-off run
+  of the routed slice (runs/route-1).
 
 Clocks and resets
 -----------------
@@ -65,8 +73,11 @@ alone. ``scan_en`` high selects shift; both clocks run at 10 ns in shift.
 Hand-off views
 --------------
 
-``make`` builds the hand-off views of each level into ``build/``: GDS, LEF,
-Liberty at the slow and fast corners, the netlist, SPEF and SDC. In this
-release the flow ends at placement, so only the netlists, the slice's LEF
-and Liberty (from the placed slice) and the SDC are built; GDS, SPEF and the
-routed views are open.
+``make layout-slice layout-views layout-top`` builds the views of each level
+into ``build/<level>/layout/``: ``final.gds``, ``final.def``, ``final.v``
+(netlist without fill, decap and taps), ``final.spef`` (extracted
+parasitics) and the SDC of each mode in ``constraints/``. The slice also
+gets ``epi_slice.lef`` (abstract with the pin edges open on M5) and
+``epi_slice_SS.lib``, ``epi_slice_TT.lib`` and ``epi_slice_FF.lib``, each
+written in a session of its own from the routed slice, from constraints
+without ``set_driving_cell``.
