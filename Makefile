@@ -126,7 +126,7 @@ ci-tests:
 ci-units: lane-test slice-test latency xprop
 
 ci-bench:
-	$(foreach level,$(CI_LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench,mutants &&) true
+	$(foreach level,$(CI_LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench,coverage,mutants &&) true
 
 # Router markers, unrouted nets and negative slack fail unless signoff/pending lists them.
 check-route: $(SLICE_OUT)/final.odb $(TOP_OUT)/final.odb

@@ -8,3 +8,5 @@ place-2,2026-12-22,8f4f859,epi_top,placement,29.4,0.0,-3.6,,,15447,202705,73.37,
 cts-1,2026-12-22,8f4f859,epi_slice,clock tree,15.7,0.0,10.1,,,,32874,64.08,57277,runs/placement-2.rst
 place-3,2026-12-22,45b7b90,epi_slice,placement,28.3,0.0,-9.6,0,,19464,32874,63.24,55160,runs/placement-3.rst
 place-3,2026-12-22,45b7b90,epi_top,placement,38.9,0.0,-3.6,37,,15447,214753,69.26,42981,runs/placement-3.rst
+route-1,2026-12-23,bafc02c,epi_slice,route,16.1,0.0,7.2,0,0,,32874,65.69,131732,runs/route-1.rst
+route-1,2026-12-23,bafc02c,epi_top,route,32.5,0.0,4.3,0,0,,215145,69.53,264757,runs/route-1.rst
