@@ -56,3 +56,54 @@ Slice
 
 ``record`` wrote the run's figures to ``runs/signoff.csv`` and compared
 nothing; later runs are compared with them.
+
+Top
+---
+
+``signoff run signoff/epi_top.toml --record``, on the top built on the
+signed-off slice::
+
+    FAIL  structure    5 of 6 items passed, 73 s
+            fail unread_input: 16 unread inputs not listed under [[allow]] what = "unread_input": reg_wdata[16], ... and 11 more
+    PASS  crossings    7 of 7 items passed, 162 s
+    PASS  bench        15 of 15 items passed, 258 s
+    FAIL  electrical   12 of 13 items passed, 275 s
+            fail port_buffers: 3 ports meet logic with no buffer or pad between: reg_rst_n, west_oact_data[36], west_oact_data[41]
+    PASS  slack        36 of 36 items passed, 318 s
+    PASS  coverage     3 of 3 items passed, 342 s
+    FAIL  equiv        5 of 6 items passed, 437 s
+            fail macros: 8 of 3768 macro inputs differ from the synthesised netlist: u_slice0/scan_in[0], ... and 3 more
+    FAIL  gatesim      11 of 22 items passed, 438 s
+            fail final/test=workload: fails from seed1, seed2: %Error: epi_slice.sv:264: Assertion failed in epi_tb.dut.u_u_slice0
+    PASS  power        4 of 4 items passed, 608 s
+    PASS  mutants      2 of 2 items passed, 1102 s
+    PASS  routing      6 of 6 items passed, 1258 s
+    FAIL  ir           1 of 2 items passed, 1346 s
+            fail drop/VSS: 4.1744 % (at most 2.5), 29.2 mV at u_olist.u_high.u_macro (8.36, 10.416)
+    PASS  clocks       16 of 16 items passed, 1504 s
+    PASS  sdc          23 of 23 items passed, 1511 s
+    FAIL  rtl          4 of 6 items passed, 1551 s
+            error registers: 227 of 6227 registers' next states are undecided, with differences elsewhere: u_exponent.collected[0], ...
+            fail macros: 8 of 3768 macro inputs differ from the RTL: u_slice0/scan_in[0], ... and 3 more
+    PASS  lvs          7 of 7 items passed, 1684 s
+
+Every miss stands in ``signoff/pending``:
+
+* structure: ``reg_wdata[31:16]`` are unread, since no register field lies
+  above bit 15. They are allowed since, with that reason; not run again.
+* electrical: three ports lost their buffers in the repairs after
+  ``buffer_ports``. The flow has to put port buffers back after repair.
+* equiv and rtl: the scan stitching feeds ``u_slice0/scan_in[7:0]`` from the
+  top's chain segments, where the RTL ties them to ``scan_in[7:0]``;
+  ``[[inserted]]`` names only the top's own scan ports. rtl also leaves 227
+  registers of the exponent unit undecided beside that difference. The own
+  proof (``make equiv``, scan held off, the slice pins tied as in the RTL)
+  finds both final netlists equivalent.
+* gatesim: from random starts the slice's ``lane_in_step`` assertion, whose
+  slice the top's gate-level run simulates as RTL, fires before the slice's
+  reset has acted. The synthesized netlist's runs and the slice's own runs
+  pass. The fix is an RTL change to the assertion's enable, which needs the
+  slice signed off again.
+* ir: VSS drops 4.17% at the list SRAM in the south-west corner, about
+  50 um from the nearest VSS pad of the bump assumption (VDD passes). The
+  grid over the list SRAMs, or the VSS rows of the bump plan, has to change.

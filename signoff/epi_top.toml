@@ -75,3 +75,9 @@ scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
 reason = "register-port reset, asserted and released through a two-flop synchronizer in each clock domain"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register field lies above bit 15 (interface note, Registers), so writes ignore bits 31 to 16"
