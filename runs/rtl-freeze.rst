@@ -12,8 +12,8 @@ or a failing test, named in its commit message, and CI measures coverage
 with every run (``signoff run --only lock,design,bench,coverage,mutants`` at
 both levels).
 
-Coverage at the freeze, whole sign-off of the slice on the routed layout
-(Sign-off 1), where the slice is tested in place by the top's bench:
+Coverage at the freeze, whole sign-off runs of the routed levels (Sign-off
+1; the slice is tested in place by the top's bench):
 
 .. list-table::
    :header-rows: 1
@@ -26,5 +26,9 @@ Coverage at the freeze, whole sign-off of the slice on the routed layout
      - 100.0%
      - 100.0%
      - 93.3%, 90.0%
+   * - epi_top
+     - 98.9%
+     - 98.6%
+     - 93.3%, 85.0%
 
 No coverage exclusion is listed.

@@ -86,6 +86,16 @@ signed-off slice::
             error registers: 227 of 6227 registers' next states are undecided, with differences elsewhere: u_exponent.collected[0], ...
             fail macros: 8 of 3768 macro inputs differ from the RTL: u_slice0/scan_in[0], ... and 3 more
     PASS  lvs          7 of 7 items passed, 1684 s
+    PASS  drc          3 of 3 items passed, 3344 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: ... power_mw=303.77 period_ns=0.87 setup_slack_ns=0.034907 hold_slack_ns=0.006626 ... lane_efficiency=1
+    SIGNOFF FAIL epi_top (not signed off): 23 passed; failed: gatesim, equiv, rtl, structure, ir, electrical
+
+The run took 56 minutes, drc 34 of them. Setup +34.9 ps, hold +6.6 ps,
+clock skew 51.9 ps and port skew 22.4 ps; coverage 98.9% of lines and
+98.6% of branches; mutants 93.3% and 85.0%; 218,483 cells over all levels.
+Its figures are recorded in ``runs/signoff.csv``.
 
 Every miss stands in ``signoff/pending``:
 

@@ -15,3 +15,21 @@ epi_slice,setup_slack_ns,0.021838
 epi_slice,synth_cells,48390
 epi_slice,timed_endpoints,43392
 epi_slice,wire_length_um,357124
+epi_top,bench_cycles,25665
+epi_top,bench_lanes,16
+epi_top,bench_psums_per_cycle,16
+epi_top,bench_results_per_cycle,16
+epi_top,cell_area_um2,5988.14
+epi_top,core_area_um2,215145
+epi_top,die_area_um2,215145
+epi_top,excepted_endpoints,284
+epi_top,exceptions,14
+epi_top,hold_slack_ns,0.006626
+epi_top,lane_efficiency,1
+epi_top,max_delays_ns,0.87
+epi_top,period_ns,0.87
+epi_top,power_mw,303.772
+epi_top,setup_slack_ns,0.034907
+epi_top,synth_cells,25146
+epi_top,timed_endpoints,33118
+epi_top,wire_length_um,1.21425e+06
