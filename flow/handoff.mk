@@ -1,8 +1,8 @@
 # HAND-OFF VIEWS
 # The views that chip integration reads, for each level, from its routed layout alone.
 # Each is loaded once more as the next level would load it: the abstract by the router
-# with a one-instance netlist, each timing view by the timer, the GDS by KLayout. The
-# pins of every view must be the ports of the level's netlist.
+# with a one-instance netlist, each timing view by the timer, the GDS by KLayout, the LVS
+# netlist by netgen. The pins of every view must be the ports of the level's netlist.
 ifdef SLICE_OUT
 
 .PHONY: handoff handoff-slice handoff-top
@@ -11,6 +11,8 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 TIMER ?= sta
 TIMER_RUN = $(TIMER) -no_init -no_splash -exit
+NETGEN ?= netgen
+KIT_CDL ?= $(wildcard $(PDK_ROOT)/asap7/netlist/asap7sc7p5t_28_*.cdl)
 HANDOFF_SLICE := $(HANDOFF_DIR)/epi_slice
 HANDOFF_TOP := $(HANDOFF_DIR)/epi_top
 
@@ -56,12 +58,22 @@ $(3)/readback/timer_%.txt: $(3)/$(1)_%.lib $(3)/readback/wrapper.v flow/lib/hand
 	HANDOFF_LEVEL=$(1) HANDOFF_LIBERTY=$$< HANDOFF_WRAPPER=$(3)/readback/wrapper.v HANDOFF_REPORT=$$@ \
 	$(TIMER_RUN) flow/lib/handoff_timer.tcl > $(3)/readback/timer_$$*.log 2>&1 || { tail -5 $(3)/readback/timer_$$*.log; exit 1; }
 
+# Netgen ends with status 0 after most faults, so its output is judged by the check below.
+$(3)/readback/netgen.txt: $(3)/$(1).lvs.v flow/lib/handoff_lvs.tcl
+	$$(if $$(KIT_CDL),,$$(error no cell netlists of the kit under $$(PDK_ROOT)/asap7/netlist))
+	mkdir -p $$(@D)
+	HANDOFF_LEVEL=$(1) HANDOFF_LVS_NETLIST=$$< HANDOFF_CDL="$$(KIT_CDL)" \
+	$$(NETGEN) -batch source flow/lib/handoff_lvs.tcl > $$@.part 2>&1 || { tail -5 $$@.part; exit 1; }
+	mv $$@.part $$@
+
 $(3)/check.txt: $(3)/$(1).gds $(3)/$(1).v $(3)/$(1).lvs.v $(3)/$(1).lef \
 		$(foreach corner,$(HANDOFF_CORNERS),$(3)/$(1)_$(corner).lib $(3)/readback/timer_$(corner).txt) \
-		$(3)/readback/router.txt scripts/check_handoff.py
+		$(3)/readback/router.txt $(3)/readback/netgen.txt scripts/check_handoff.py
 	$(PYTHON) scripts/check_handoff.py --level $(1) --netlist $(3)/$(1).v --lvs-netlist $(3)/$(1).lvs.v \
 	  --lef $(3)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),--lib $(3)/$(1)_$(corner).lib --timer $(3)/readback/timer_$(corner).txt) \
-	  --gds $(3)/$(1).gds --router $(3)/readback/router.txt $(HANDOFF_CHECK_$(1)) > $$@.part || { cat $$@.part; exit 1; }
+	  --gds $(3)/$(1).gds --router $(3)/readback/router.txt \
+	  --netgen $(3)/readback/netgen.txt $(foreach cell,$(HANDOFF_BLACK_BOXES_$(1)),--black-box $(cell)) \
+	  $(HANDOFF_CHECK_$(1)) > $$@.part || { cat $$@.part; exit 1; }
 	mv $$@.part $$@
 	cat $$@
 
@@ -92,6 +104,8 @@ handoff-$(1): $(3)/contents.txt
 endef
 
 # SLICE
+HANDOFF_BLACK_BOXES_epi_slice := $(SLICE_MACROS)
+
 # The slice's abstract and timing views are the ones that the top was built on.
 $(HANDOFF_SLICE)/epi_slice.lef: $(SLICE_OUT)/epi_slice.lef
 	$(if $(filter final,$(SLICE_VIEW_STAGE)),,$(error the hand-off needs the views of the routed slice, not SLICE_VIEW_STAGE=$(SLICE_VIEW_STAGE)))
@@ -108,6 +122,8 @@ $(HANDOFF_SLICE)/epi_slice.cells.txt: $(SLICE_OUT)/final.odb $(DONT_USE) scripts
 	$(CELL_REPORT) --allow '$(SLICE_MACROS)' --out $@ $(SLICE_OUT)/final.def
 
 # TOP
+HANDOFF_BLACK_BOXES_epi_top := $(TOP_MACROS) epi_slice
+
 $(HANDOFF_TOP)/epi_top.views.sdc: $(TOP_SDC)
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@

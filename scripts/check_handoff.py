@@ -8,6 +8,10 @@ import sys
 SUPPLIES = {"VDD": "power", "VSS": "ground"}
 DIRECTIONS = {"input": "input", "output": "output", "inout": "inout"}
 
+# Netgen's banner, its start-up warnings and the case warning after a SPICE file. Every
+# other line of a netgen load fails, but for placeholders and unconnected cell pins.
+NETGEN_NOTES = ("Netgen ", "Warning: netgen command ", "Warning:  A case-insensitive file has been read")
+
 
 class Report:
     def __init__(self):
@@ -163,6 +167,55 @@ def read_router_report(path):
     return size, pins, connected
 
 
+def read_netgen_log(path, level):
+    """What netgen listed of the level, its placeholder cells, and any message not known to be harmless."""
+    found = {"pins": [], "count": None, "instances": None, "nets": None, "placeholders": [], "messages": [],
+             "open": 0, "unused": 0}
+    state = "load"
+    for line in open(path):
+        line = line.strip()
+        if not line:
+            continue
+        placeholder = re.fullmatch(r"Creating placeholder cell definition for module (\S+)\.", line)
+        total = re.fullmatch(r"Cell (\S+) contains (\d+) ports\.", line)
+        instances = re.fullmatch(r"Circuit (\S+) contains (\d+) device instances\.", line)
+        nets = re.fullmatch(r"Circuit contains (\d+) nets(?:, and \d+ disconnected pins)?\.", line)
+        if line in ("pins of %s" % level, "instances of %s" % level, "end of %s" % level):
+            state = line.split()[0]
+        elif placeholder:
+            found["placeholders"].append(placeholder.group(1))
+        elif line.startswith("Note:  Implicit pin "):
+            found["open"] += 1
+        elif re.fullmatch(r"Cell %s \(\d+\) disconnected node: \S+" % re.escape(level), line):
+            found["unused"] += 1
+        elif state == "load" and line.startswith(NETGEN_NOTES):
+            continue
+        elif state == "pins" and total and total.group(1) == level:
+            found["count"] = int(total.group(2))
+        elif state == "pins" and " " not in line:
+            found["pins"].append(line)
+        elif state == "instances" and instances and instances.group(1) == level:
+            found["instances"] = int(instances.group(2))
+        elif state == "instances" and nets:
+            found["nets"] = int(nets.group(1))
+        elif state == "instances" and re.match(r"Circuit: |Class: ", line):
+            continue
+        else:
+            found["messages"].append(line)
+    found["complete"] = state == "end"
+    return found
+
+
+def count_instances(path, module):
+    text = open(path).read()
+    match = re.search(r"^\s*module\s+%s\s*\((.*?)^\s*endmodule" % re.escape(module), text, re.S | re.M)
+    if not match:
+        raise ValueError("no module %s in %s" % (module, path))
+    keywords = {"input", "output", "inout", "wire", "assign", "supply0", "supply1", "tri"}
+    found = re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", match.group(1), re.M)
+    return sum(1 for cell in found if cell not in keywords)
+
+
 def read_timer_report(path):
     pins = {}
     for line in open(path):
@@ -267,6 +320,9 @@ def main(argv=None):
     parser.add_argument("--gds")
     parser.add_argument("--gds-block", action="append", default=[],
                         help="a hardened block whose own layout, not its abstract, must stand in the GDS")
+    parser.add_argument("--netgen", help="output of netgen loading the LVS netlist and listing the level's pins")
+    parser.add_argument("--black-box", action="append", default=[],
+                        help="a cell that netgen may hold as a placeholder, with no netlist of its own")
     parser.add_argument("--router", help="pins as the router read the abstract with the netlist")
     parser.add_argument("--timer", action="append", default=[], help="pins as the timer read each Liberty view")
     parser.add_argument("--def", dest="def_file", help="the routed DEF, for the reserved M7 tracks")
@@ -344,6 +400,33 @@ def main(argv=None):
             report.result("layout of %s" % block, bool(cells),
                           "%s placed with %s" % (block, "%d cells of its own" % cells if cells else
                                                   "no layout of its own" if cells == 0 else "no instance"))
+
+    if args.netgen:
+        views += 1
+        netgen = read_netgen_log(args.netgen, args.level)
+        listed = {pin: None for pin in netgen["pins"]}
+        problems = []
+        if netgen["messages"]:
+            problems.append("%d messages, first: %s" % (len(netgen["messages"]), netgen["messages"][0]))
+        if not netgen["complete"]:
+            problems.append("stopped before the end of %s" % args.level)
+        elif netgen["count"] != len(netgen["pins"]) or len(listed) != len(netgen["pins"]):
+            problems.append("%d pins listed, %d of them distinct, where netgen counts %s"
+                            % (len(netgen["pins"]), len(listed), netgen["count"]))
+        if not args.lvs_netlist:
+            problems.append("needs --lvs-netlist to count the instances")
+        elif netgen["complete"] and netgen["instances"] != count_instances(args.lvs_netlist, args.level):
+            problems.append("%s instances read of the LVS netlist's %d"
+                            % (netgen["instances"], count_instances(args.lvs_netlist, args.level)))
+        report.result("netgen: LVS netlist read", not problems, "; ".join(problems) if problems else
+                      "%s instances, %s nets, %d cell pins and %d ports unconnected"
+                      % (netgen["instances"], netgen["nets"], netgen["open"], netgen["unused"]))
+        unknown = set(netgen["placeholders"]) - set(args.black_box)
+        report.result("netgen: black boxes", not unknown,
+                      ("%d cells without a netlist (%s)" % (len(unknown), names(unknown))) if unknown else
+                      "placeholders for %s" % " ".join(sorted(netgen["placeholders"])) if netgen["placeholders"] else
+                      "no placeholders")
+        compare(report, "netgen: pins", dict(ports, **supplies), listed, "pins with the supplies")
 
     if args.router:
         views += 1

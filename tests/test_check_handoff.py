@@ -1,10 +1,14 @@
+import os
+import shutil
 import subprocess
 import sys
 from pathlib import Path
 
 import pytest
 
-SCRIPT = Path(__file__).resolve().parent.parent / 'scripts' / 'check_handoff.py'
+ROOT = Path(__file__).resolve().parent.parent
+SCRIPT = ROOT / 'scripts' / 'check_handoff.py'
+NETGEN_SCRIPT = ROOT / 'flow' / 'lib' / 'handoff_lvs.tcl'
 LEVEL = 'epi_top'
 PORTS = [('clk', 'input'), ('data[0]', 'input'), ('data[1]', 'input'), ('ready', 'output')]
 
@@ -18,6 +22,30 @@ endmodule
 
 LVS_NETLIST = NETLIST.replace('(clk, data, ready);', '(clk, data, ready, VDD, VSS);').replace(
     ' input [1:0] data;', ' input [1:0] data;\n inout VDD;\n inout VSS;')
+
+CDL = '''.SUBCKT BUFx2_ASAP7_75t_R A VDD VSS Y
+MM0 Y A VSS VSS nmos_rvt w=81.0n l=20n nfin=3
+MM1 Y A VDD VDD pmos_rvt w=81.0n l=20n nfin=3
+.ENDS
+'''
+
+
+def netgen_log(pins=None, placeholders=('fakeram7_256x256',), load=(), instances=1, end=True):
+    pins = [name for name, _ in PORTS] + ['VDD', 'VSS'] if pins is None else pins
+    lines = ['Netgen 1.5.321 compiled on Thu Jan  1 00:00:01 UTC 1970',
+             "Warning: netgen command 'format' use fully-qualified name '::netgen::format'",
+             'Warning:  A case-insensitive file has been read and so the\tverilog file must be treated '
+             'case-insensitive to match.']
+    lines += list(load)
+    lines += ['Creating placeholder cell definition for module %s.' % name for name in placeholders]
+    lines += ['pins of epi_top'] + pins + ['Cell epi_top contains %d ports.' % len(pins)]
+    lines += ['instances of epi_top', "Circuit: 'epi_top'", 'Circuit epi_top contains %d device instances.' % instances,
+              '  Class: BUFx2_ASAP7_75t_R     instances:   1', 'Circuit contains 6 nets, and 1 disconnected pins.',
+              'Cell epi_top (0) disconnected node: data[1]']
+    if end:
+        lines.append('end of epi_top')
+    return '\n'.join(lines) + '\n'
+
 
 # M7 tracks every 0.064 um from x = 0.016 on a 1.0 um die; tracks 2, 5, 8, 11 and 14 are reserved.
 DEF = '''VERSION 5.8 ;
@@ -106,6 +134,7 @@ def views(tmp_path, labels=None, block_layout=True, **changes):
         'router': 'size 1.0 2.0\n' + ''.join('pin %s %s signal\n' % port for port in PORTS)
                   + 'pin VDD inout power\npin VSS inout ground\n' + ''.join('connected %s\n' % name for name, _ in PORTS),
         'timer': ''.join('pin %s %s connected\n' % port for port in PORTS),
+        'netgen': netgen_log(),
         'def': DEF,
         'SS': liberty('SS', 300.0),
         'TT': liberty('TT', 200.0),
@@ -125,7 +154,8 @@ def views(tmp_path, labels=None, block_layout=True, **changes):
 def run(paths, *extra):
     command = [sys.executable, str(SCRIPT), '--level', LEVEL, '--netlist', str(paths['netlist']),
                '--lvs-netlist', str(paths['lvs']), '--lef', str(paths['lef']),
-               '--router', str(paths['router']), '--gds', str(paths['gds'])]
+               '--router', str(paths['router']), '--gds', str(paths['gds']),
+               '--netgen', str(paths['netgen']), '--black-box', 'fakeram7_256x256']
     for corner in ('SS', 'TT', 'FF'):
         command += ['--lib', str(paths[corner]), '--timer', str(paths['timer'])]
     return subprocess.run(command + list(extra), capture_output=True, text=True)
@@ -227,3 +257,86 @@ def test_missing_view_fails(tmp_path):
     result = run(paths)
     assert result.returncode == 1
     assert 'FAIL check_handoff' in result.stdout
+
+
+def test_netgen_missing_a_pin_fails(tmp_path):
+    result = run(views(tmp_path, netgen=netgen_log(pins=['clk', 'data[0]', 'data[1]', 'VDD', 'VSS'])))
+    assert result.returncode == 1
+    assert 'FAIL netgen: pins' in result.stdout
+    assert '1 ports without a pin (ready)' in result.stdout
+
+
+def test_netgen_without_supplies_fails(tmp_path):
+    result = run(views(tmp_path, netgen=netgen_log(pins=[name for name, _ in PORTS])))
+    assert result.returncode == 1
+    assert '2 ports without a pin (VDD VSS)' in result.stdout
+
+
+def test_netgen_error_fails(tmp_path):
+    error = 'Error:  Instance u_buffer has pin Z which is not in the BUFx2_ASAP7_75t_R cell definition.'
+    result = run(views(tmp_path, netgen=netgen_log(load=[error])))
+    assert result.returncode == 1
+    assert 'FAIL netgen: LVS netlist read' in result.stdout
+    assert 'has pin Z' in result.stdout
+
+
+def test_netgen_syntax_message_fails(tmp_path):
+    result = run(views(tmp_path, netgen=netgen_log(load=['Missing "endmodule" statement in module.'])))
+    assert result.returncode == 1
+    assert 'FAIL netgen: LVS netlist read' in result.stdout
+
+
+def test_netgen_stopped_early_fails(tmp_path):
+    result = run(views(tmp_path, netgen=netgen_log(end=False)))
+    assert result.returncode == 1
+    assert 'stopped before the end of epi_top' in result.stdout
+
+
+def test_netgen_lost_instance_fails(tmp_path):
+    result = run(views(tmp_path, netgen=netgen_log(instances=0)))
+    assert result.returncode == 1
+    assert "0 instances read of the LVS netlist's 1" in result.stdout
+
+
+def test_kit_cell_as_placeholder_fails(tmp_path):
+    result = run(views(tmp_path, netgen=netgen_log(placeholders=('fakeram7_256x256', 'BUFx2_ASAP7_75t_R'))))
+    assert result.returncode == 1
+    assert 'FAIL netgen: black boxes' in result.stdout
+    assert '(BUFx2_ASAP7_75t_R)' in result.stdout
+
+
+# NETGEN ITSELF
+def netgen_run(tmp_path, netlist=None):
+    netgen = shutil.which(os.environ.get('NETGEN', 'netgen'))
+    assert netgen, 'netgen is not on PATH'
+    (tmp_path / 'cells.cdl').write_text(CDL)
+    if netlist is not None:
+        (tmp_path / 'lvs.v').write_text(netlist)
+    environment = dict(os.environ, HANDOFF_LEVEL=LEVEL, HANDOFF_CDL=str(tmp_path / 'cells.cdl'),
+                       HANDOFF_LVS_NETLIST=str(tmp_path / 'lvs.v'))
+    result = subprocess.run([netgen, '-batch', 'source', str(NETGEN_SCRIPT)], env=environment, cwd=tmp_path,
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=120)
+    return result.returncode, result.stdout
+
+
+def test_netgen_reads_the_lvs_netlist(tmp_path):
+    status, log = netgen_run(tmp_path, LVS_NETLIST.replace('.Y(ready)', '.Y(ready), .VDD(VDD), .VSS(VSS)'))
+    assert status == 0, log
+    result = run(views(tmp_path, netgen=log))
+    assert result.returncode == 0, result.stdout
+    assert '6 pins with the supplies, as the netlist' in result.stdout
+
+
+def test_netgen_reading_a_wrong_cell_pin_fails(tmp_path):
+    status, log = netgen_run(tmp_path, LVS_NETLIST.replace('.Y(ready)', '.Z(ready), .VDD(VDD), .VSS(VSS)'))
+    result = run(views(tmp_path, netgen=log))
+    assert result.returncode == 1
+    assert 'FAIL netgen: LVS netlist read' in result.stdout
+
+
+def test_netgen_without_a_netlist_stops(tmp_path):
+    status, log = netgen_run(tmp_path)
+    assert status == 1, log
+    result = run(views(tmp_path, netgen=log))
+    assert result.returncode == 1
+    assert 'stopped before the end of epi_top' in result.stdout
