@@ -118,12 +118,17 @@ into ``build/handoff/<level>/`` and reads each back.
      - the level's limits and its cell report with the Vt mix and the count
        of instances outside the approved list
 
-The router loads each LEF with its netlist, the timer each Liberty view and
-KLayout each GDS; ``scripts/check_handoff.py`` stops the build if a view's
-pins differ from the netlist's ports or a reserved M7 track is closed.
+The router loads each LEF with its netlist, the timer each Liberty view,
+Netgen each LVS netlist (with the kit's cell netlists, the SRAMs and the
+slice as black boxes) and KLayout each GDS; ``scripts/check_handoff.py``
+stops the build if a view does not load, if a view's pins differ from the
+netlist's ports or if a reserved M7 track is closed.
 Estimates: the SRAM views are typical only, the top's models leave out the
 clock-to-clock exceptions of the register port, and a model's ``area`` is
-its cells' area, not the outline. No LVS tool was run on the LVS netlists.
+its cells' area, not the outline. The LVS netlists are loaded and their
+pins and instances counted, but only the sign-off compares them with a
+layout, and Netgen takes a black box's pins from its instances, so a
+misnamed SRAM or slice pin is not seen at this step.
 
 Status
 ------
