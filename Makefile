@@ -154,7 +154,10 @@ ci-signoff: ci-layout
 # and the whole sign-off of the slice and then of the top, which needs the slice's pass.
 .PHONY: signoff
 
+# A release run holds every check to the release bars (SIGNOFF_FLAGS=--release).
+SIGNOFF_FLAGS ?=
+
 signoff: ci-layout
 	$(MAKE) scan-flush equiv flat-timing
-	$(SIGNOFF) run signoff/epi_slice.toml
-	$(SIGNOFF) run signoff/epi_top.toml
+	$(SIGNOFF) run signoff/epi_slice.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/epi_top.toml $(SIGNOFF_FLAGS)
