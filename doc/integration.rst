@@ -133,5 +133,9 @@ misnamed SRAM or slice pin is not seen at this step.
 Status
 ------
 
-The README gives what is signed off, with the run and commit of each
-figure.
+Release 1.0 is the run of ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of commit f1cd555. The slice passes its sign-off there. The top
+does not: setup at SS on the west input paths, slew at SS on 15 pins and
+the port skew of 8 registers stay open, so the block is delivered as built
+but is not signed off. The README gives each figure with its run and
+commit.

@@ -10,3 +10,13 @@ place-3,2026-12-22,45b7b90,epi_slice,placement,28.3,0.0,-9.6,0,,19464,32874,63.2
 place-3,2026-12-22,45b7b90,epi_top,placement,38.9,0.0,-3.6,37,,15447,214753,69.26,42981,runs/placement-3.rst
 route-1,2026-12-23,bafc02c,epi_slice,route,16.1,0.0,7.2,0,0,,32874,65.69,131732,runs/route-1.rst
 route-1,2026-12-23,bafc02c,epi_top,route,32.5,0.0,4.3,0,0,,215145,69.53,264757,runs/route-1.rst
+route-3/1,2026-12-23,f41fb70,epi_top,repair stage,-137.3,-3389.2,14.2,,0,,211834.5,94.61,257728,runs/route-3.rst
+route-3/2,2026-12-23,f41fb70,epi_top,repair stage,-68.4,-2400.5,11.9,,0,,211834.5,94.61,261782,runs/route-3.rst
+route-3/2a,2026-12-23,f41fb70,epi_top,repair stage,-33.4,-1037.9,1.0,,0,,211834.5,94.61,262342,runs/route-3.rst
+route-3/3,2026-12-23,f41fb70,epi_top,repair stage,-44.4,-2523.8,4.0,,0,,211834.5,94.61,260470,runs/route-3.rst
+route-3/5,2026-12-23,f41fb70,epi_top,repair stage,-9.2,-63.4,11.2,,0,,211834.5,94.61,,runs/route-3.rst
+route-3/6,2026-12-23,f41fb70,epi_top,repair stage,-50.3,-304.4,6.9,,0,,211834.5,94.61,,runs/route-3.rst
+route-3/7,2026-12-23,f41fb70,epi_top,repair stage,-8.7,-63.6,11.2,,0,,211834.5,94.61,,runs/route-3.rst
+route-3/8,2026-12-23,f41fb70,epi_top,repair stage,-60.2,-1502.5,11.9,,0,,211834.5,94.61,,runs/route-3.rst
+signoff-3,2026-12-23,f1cd555,epi_slice,sign-off (release),24.9,0.0,13.9,0,0,,34820.5,62.93,,runs/signoff-3.rst
+signoff-3,2026-12-23,f1cd555,epi_top,sign-off (release),-53.7,-701.7,4.7,0,0,,211834.5,,,runs/signoff-3.rst
