@@ -107,9 +107,17 @@ Survivor 27 is the kind listed as top 26 in Mutants 2, the idle output
 bit of a column-word SRAM wrapper. Survivor 92 inverts the start
 condition of the slice's partial-word age counter, the kind listed as
 slice 99, which only the latency check sees. Survivor 90 holds
-``writeback_next_new != stream_setting_beats`` at 0 in a statistics unit's
-write-back count; it was not analyzed in this session and has no test
-that kills it yet.
+``writeback_next_new != stream_setting_beats`` at 0 in a statistics unit.
+That compare reaches the ports only through ``writeback_more_new``, which
+is ANDed with ``writeback_active_new``, and its branch is taken only on
+``job_setting_stream``. That signal is set either by
+``next_stream_setting``, which the exponent unit drives as the inverse of
+its own next write-back state, or by a stream start one cycle after that
+setting, when no write-back start can have been requested. The statistics
+unit's write-back state is built to equal the exponent unit's in every
+cycle, so ``writeback_active_new`` is 0 whenever the branch is taken and
+the mutant cannot change an output. This is a reading of the RTL; it was
+not proved, and no assertion or test checks it.
 
 Not run here: the hand-off (``make handoff``, run from a clean clone of
 commit 231bca9 and of the read-back's commit 53d0b35), and CI, which runs
