@@ -9,6 +9,7 @@ endif
 
 include tools/tools.mk
 include tests/checks.mk
+include tests/formal.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-slice synth-top cells cells-layout dont-use clean-synth FORCE
