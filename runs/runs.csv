@@ -20,3 +20,14 @@ route-3/7,2026-12-23,f41fb70,epi_top,repair stage,-8.7,-63.6,11.2,,0,,211834.5,9
 route-3/8,2026-12-23,f41fb70,epi_top,repair stage,-60.2,-1502.5,11.9,,0,,211834.5,94.61,,runs/route-3.rst
 signoff-3,2026-12-23,f1cd555,epi_slice,sign-off (release),24.9,0.0,13.9,0,0,,34820.5,62.93,,runs/signoff-3.rst
 signoff-3,2026-12-23,f1cd555,epi_top,sign-off (release),-53.7,-701.7,4.7,0,0,,211834.5,,,runs/signoff-3.rst
+route-4/1,2026-12-23,8e68dc8,epi_top,repair stage,-156.1,-70607.5,0.6,,0,,211834.5,94.61,,runs/route-4.rst
+route-4/3,2026-12-23,8e68dc8,epi_top,repair stage,-36.9,-975.0,11.8,,0,,211834.5,94.61,,runs/route-4.rst
+route-4/4,2026-12-23,8e68dc8,epi_top,repair stage,-66.3,-783.5,12.1,,0,,211834.5,94.61,,runs/route-4.rst
+route-4/5,2026-12-23,8e68dc8,epi_top,repair stage,-25.3,-874.0,11.8,,0,,211834.5,94.61,,runs/route-4.rst
+route-4/6,2026-12-23,8e68dc8,epi_top,repair stage,-89.9,-10395.9,5.7,,0,,211834.5,94.61,,runs/route-4.rst
+route-4/8,2026-12-23,8e68dc8,epi_top,repair stage,-59.8,-8395.8,11.6,,0,,211834.5,94.61,,runs/route-4.rst
+route-4/9,2026-12-23,8e68dc8,epi_top,repair stage,-25.4,-852.9,11.8,,0,,211834.5,94.61,,runs/route-4.rst
+route-4/10,2026-12-23,06fa762,epi_top,repair stage,-20.6,-428.8,11.7,,0,,211834.5,94.61,,runs/route-4.rst
+route-4/12,2026-12-23,8e68dc8,epi_top,repair stage,-20.4,-413.7,11.7,,0,,211834.5,94.61,,runs/route-4.rst
+signoff-4,2026-12-23,5ea5a8f,epi_slice,sign-off (release),24.9,0.0,13.9,0,0,,34820.5,62.93,,runs/signoff-4.rst
+signoff-4,2026-12-23,075211b,epi_top,sign-off (release),-21.5,-790.5,11.1,0,0,,211834.5,,,runs/signoff-4.rst
