@@ -80,6 +80,80 @@ puts "port buffers sized up: [upsize_drivers $buffer_pins]"
 foreach inst $buffers {
   [[ord::get_db_block] findInst [$inst getName]] setDoNotTouch 1
 }
+# FAR CLOCK SINKS
+# A register that the placement left far from the rest of its leaf's cluster sees the
+# long wire's slew, which no larger driver mends: on the routed top five registers 40 to
+# 45 um from their leaf read 68 ps at SS and 62.7 ps at the typical corner, where the
+# limit is 60 ps. Such registers get a copy of their leaf buffer, driven by the leaf's
+# own input net and placed among them, so that their clock passes as many stages and
+# keeps about its time. This is done ahead of the timing repair, which then sees it.
+set block [ord::get_db_block]
+set dbu [dbu_per_micron]
+set far {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_cells -of_objects $pin]
+  if {![get_property $pin is_register_clock] || [string match ICG* [get_property $cell ref_name]]
+      || [get_property $pin slew_max] <= 50.0} {
+    continue
+  }
+  set sink [$block findInst [get_full_name $cell]]
+  set driver [[[$sink findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set leaf [$driver getInst]
+  lassign [$sink getLocation] sink_x sink_y
+  lassign [$leaf getLocation] leaf_x leaf_y
+  if {(abs($sink_x - $leaf_x) + abs($sink_y - $leaf_y)) / double($dbu) > 25.0} {
+    dict lappend far [$leaf getName] $sink
+  }
+}
+set cloned 0
+dict for {leaf_name sinks} $far {
+  set leaf [$block findInst $leaf_name]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    lassign [$sink getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set center_x [expr {round($sum_x / [llength $sinks])}]
+  set center_y [expr {round($sum_y / [llength $sinks])}]
+  set spread 0.0
+  foreach sink $sinks {
+    lassign [$sink getLocation] x y
+    set spread [expr {max($spread, (abs($x - $center_x) + abs($y - $center_y)) / double($dbu))}]
+  }
+  # The copy hangs on the leaf's input net, which must already pass near the registers,
+  # or the long wire only moves ahead of the copy.
+  set parent [[$leaf findITerm A] getNet]
+  set reach 1e9
+  foreach iterm [$parent getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set reach [expr {min($reach, (abs($x - $center_x) + abs($y - $center_y)) / double($dbu))}]
+  }
+  if {$spread > 20.0 || $reach > 15.0} {
+    puts "far sinks of $leaf_name (spread $spread um, input net $reach um away): left on their leaf"
+    continue
+  }
+  set clone [odb::dbInst_create $block [$leaf getMaster] ${leaf_name}_far]
+  set net [odb::dbNet_create $block clknet_far_${cloned}]
+  $net setSigType CLOCK
+  [$clone findITerm A] connect [[$leaf findITerm A] getNet]
+  [$clone findITerm Y] connect $net
+  foreach sink $sinks {
+    set iterm [$sink findITerm CLK]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $clone setLocation $center_x $center_y
+  $clone setPlacementStatus PLACED
+  incr cloned
+  puts "$leaf_name copied for [llength $sinks] registers at [expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}]"
+}
+puts "clock leaves copied for far registers: $cloned"
+
 # The sign-off's timing of the routed top read about 18 ps worse than the router's own,
 # so this repair keeps 20 ps in hand.
 repair_timing -setup -setup_margin 20
@@ -89,8 +163,11 @@ repair_timing -hold -hold_margin $hold_margin
 # The sign-off reads slews with the scan enable free, and a few nets that the tree and
 # the repairs left long broke the limit once routed. Their drivers are sized up here on
 # the routed parasitics, with the enable free: new buffers would bring nets that no
-# parasitics describe until they are routed, and these came out slower still.
+# parasitics describe until they are routed, and these came out slower still. The
+# sign-off's extraction read slews up to 0.09 ns above the router's on the same wires,
+# so drivers are sized from 0.29 ns, a tenth under the limit of 0.32 ns.
 unset_case_analysis [get_ports scan_en]
+set_max_transition 290 [current_design]
 report_check_types -max_slew -violators > $out_dir/6_eco_slew.rpt
 set_case_analysis 0 [get_ports scan_en]
 set slow_pins {}
@@ -123,6 +200,24 @@ filler_placement [concat $decap_cells $fill_cells]
 global_connect
 detailed_route -output_drc $out_dir/6_eco_drc.rpt -bottom_routing_layer $bottom_route_layer \
   -top_routing_layer $top_route_layer -verbose 1
+# A call can end with a few markers left; a further call goes on from its wires. Up to
+# two more are made, and any marker left after them stays in the report and the metrics.
+proc router_markers {report} {
+  set markers 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $file
+  return $markers
+}
+for {set call 2} {$call <= 3 && [router_markers $out_dir/6_eco_drc.rpt] > 0} {incr call} {
+  puts "router markers left: [router_markers $out_dir/6_eco_drc.rpt]; detailed route call $call"
+  detailed_route -output_drc $out_dir/6_eco_drc.rpt -bottom_routing_layer $bottom_route_layer \
+    -top_routing_layer $top_route_layer -verbose 1
+}
 check_placement
 
 # RESULTS
@@ -133,5 +228,77 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/6_eco.spef
 read_corner_parasitics $corners $out_dir/6_eco.spef
 read_stage_constraints
+
+# THRESHOLD SWAP
+# On the routed and extracted layout, the gates and buffers of paths within 10 ps of a
+# setup miss take their SLVT twin, which has the same footprint and pins, so that no
+# wire changes and the extracted parasitics stay those of the layout. A gate whose
+# outputs have less than 30 ps of hold slack keeps its flavour, as do registers, which
+# the approved list bars in SLVT. Clock buffers are not on these paths and keep theirs.
+proc slvt_twin {cell} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [get_property $cell ref_name] -> base]} {
+    return ""
+  }
+  set twin [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
+  if {$twin eq "" || [get_property $twin dont_use]} {
+    return ""
+  }
+  return $twin
+}
+set swapped 0
+set kept 0
+for {set round 1} {$round <= 4} {incr round} {
+  set names {}
+  foreach path [find_timing_paths -path_delay max -slack_max 10.0 -group_path_count 2000 -endpoint_path_count 3] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[sta::is_clock $pin]} {
+        continue
+      }
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne ""} {
+        dict set names [get_full_name $cell] 1
+      }
+    }
+  }
+  set round_swaps 0
+  foreach name [dict keys $names] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [get_cells $name]
+    if {[get_property $cell is_sequential]} {
+      continue
+    }
+    set twin [slvt_twin $cell]
+    if {$twin eq ""} {
+      continue
+    }
+    set hold_safe 1
+    foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+      set slack [get_property $output slack_min]
+      if {$slack ne "" && $slack < 30.0} {
+        set hold_safe 0
+      }
+    }
+    if {!$hold_safe} {
+      incr kept
+      continue
+    }
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell $cell $twin
+    $inst setDoNotTouch $touch
+    incr round_swaps
+  }
+  incr swapped $round_swaps
+  if {$round_swaps == 0} {
+    break
+  }
+}
+puts "gates given their SLVT twin: $swapped; kept for hold: $kept"
+save_stage $out_dir 6_eco
+write_verilog -remove_cells [concat $decap_cells $fill_cells TAPCELL_ASAP7_75t_R] $out_dir/6_eco.v
 report_stage $out_dir 6_eco
 route_metrics $out_dir 6_eco $out_dir/6_eco_drc.rpt
