@@ -31,3 +31,19 @@ route-4/10,2026-12-23,06fa762,epi_top,repair stage,-20.6,-428.8,11.7,,0,,211834.
 route-4/12,2026-12-23,8e68dc8,epi_top,repair stage,-20.4,-413.7,11.7,,0,,211834.5,94.61,,runs/route-4.rst
 signoff-4,2026-12-23,5ea5a8f,epi_slice,sign-off (release),24.9,0.0,13.9,0,0,,34820.5,62.93,,runs/signoff-4.rst
 signoff-4,2026-12-23,075211b,epi_top,sign-off (release),-21.5,-790.5,11.1,0,0,,211834.5,,,runs/signoff-4.rst
+route-5/0,2026-12-24,49830ef,epi_top,repair stage,-20.6,-428.8,11.7,,0,,211834.5,94.61,,runs/route-5.rst
+route-5/1,2026-12-24,49830ef,epi_slice,detailed route,5.9,0.0,12.8,,0,,,,,runs/route-5.rst
+route-5/1,2026-12-24,49830ef,epi_top,repair stage,-63.3,-3309.3,12.0,,,,211834.5,94.61,,runs/route-5.rst
+route-5/2,2026-12-24,49830ef,epi_top,repair stage,-10.9,-16.3,12.1,,0,,211834.5,94.61,,runs/route-5.rst
+route-5/3,2026-12-24,49830ef,epi_top,repair stage,-111.1,-25400.6,5.4,,,,211834.5,94.61,,runs/route-5.rst
+route-5/4,2026-12-24,49830ef,epi_top,repair stage,-53.9,-515.1,7.0,,0,,211834.5,94.61,,runs/route-5.rst
+route-5/5,2026-12-24,49830ef,epi_top,detailed route,-353.5,-53372.9,7.1,,,,211834.5,,,runs/route-5.rst
+route-5/6,2026-12-24,49830ef,epi_top,repair stage,-43.0,-138.6,8.6,,0,,211834.5,94.61,,runs/route-5.rst
+route-5/7,2026-12-24,49830ef,epi_slice,detailed route,16.8,0.0,10.4,,0,,,,,runs/route-5.rst
+route-5/7,2026-12-24,49830ef,epi_top,repair stage,-91.0,-5177.6,-0.5,,0,,211834.5,94.61,,runs/route-5.rst
+route-5/8,2026-12-24,49830ef,epi_top,repair stage,-59.7,-186.6,11.6,,0,,211834.5,94.61,,runs/route-5.rst
+route-5/9a,2026-12-24,49830ef,epi_top,repair stage,-50.1,-484.3,6.7,,,,211834.5,94.61,,runs/route-5.rst
+route-5/9b,2026-12-24,49830ef,epi_top,repair stage,-14.7,-303.9,11.6,,,,211834.5,94.61,,runs/route-5.rst
+route-5/9c,2026-12-24,49830ef,epi_top,repair stage,-19.5,-481.5,-0.5,,,,211834.5,94.61,,runs/route-5.rst
+route-5/9d,2026-12-24,5d880f9,epi_top,repair stage,-19.9,-481.9,11.7,,0,,211834.5,94.61,,runs/route-5.rst
+route-5/9e,2026-12-24,49830ef,epi_top,repair stage,-19.9,-487.6,11.7,,0,,211834.5,94.61,,runs/route-5.rst
