@@ -13,6 +13,8 @@ VERILOG_KEYWORDS = {'module', 'endmodule', 'input', 'output', 'inout', 'wire', '
                     'supply0', 'supply1', 'tri', 'parameter', 'localparam', 'defparam'}
 INSTANCE = re.compile(r'^(\\\S+|[A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(', re.DOTALL)
 LEF_MACRO = re.compile(r'^MACRO\s+(\S+)', re.MULTILINE)
+# output pins of the kit's buffers, inverters and clock gates
+CLOCK_OUTPUTS = ('Y', 'GCLK')
 
 
 # LIBRARIES
@@ -88,8 +90,27 @@ def def_instances(text):
     return (design.group(1) if design else None), instances
 
 
+def def_clock_drivers(text):
+    """Instances that drive a net marked USE CLOCK in a DEF: the clock tree's buffers and gates.
+
+    The approved list bars SLVT clock buffers by role; by name it can only bar the clock
+    inverters, so a general buffer of the tree is found here by the net it drives."""
+    section = re.search(r'^\s*NETS\s+\d+\s*;(.*?)^\s*END\s+NETS', text, re.DOTALL | re.MULTILINE)
+    if section is None:
+        return set()
+    drivers = set()
+    for statement in section.group(1).split(';'):
+        if not re.search(r'\+\s*USE\s+CLOCK\b', statement):
+            continue
+        head = statement.split('+', 1)[0]
+        for instance, pin in re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', head):
+            if instance != 'PIN' and pin in CLOCK_OUTPUTS:
+                drivers.add(instance)
+    return drivers
+
+
 # REPORT
-def judge(instances, dont_use, timed, physical, allowed):
+def judge(instances, dont_use, timed, physical, allowed, clock_drivers=frozenset()):
     vts = Counter()
     blocks = Counter()
     fill = 0
@@ -106,6 +127,8 @@ def judge(instances, dont_use, timed, physical, allowed):
             continue
         if master in dont_use:
             faults.append((name, master, "on the don't-use list"))
+        elif name in clock_drivers and vt_of(master) == 'SL':
+            faults.append((name, master, 'SLVT driving a clock net'))
         vts[vt_of(master)] += 1
     return vts, blocks, fill, faults
 
@@ -125,8 +148,10 @@ def main():
     try:
         dont_use = set(args.dont_use.read_text().split())
         text = args.source.read_text(errors='replace')
+        clock_drivers = set()
         if args.source.suffix == '.def':
             level, instances = def_instances(text)
+            clock_drivers = def_clock_drivers(text)
         else:
             level, instances = verilog_instances(text, args.top)
     except (OSError, ValueError) as error:
@@ -137,7 +162,8 @@ def main():
     if not instances:
         sys.exit(f'cell_report: {args.source}: no instances')
 
-    vts, blocks, fill, faults = judge(instances, dont_use, timed, physical, set(args.allow.split()))
+    vts, blocks, fill, faults = judge(instances, dont_use, timed, physical, set(args.allow.split()),
+                                      clock_drivers)
     cells = sum(vts.values())
     slvt_share = 100.0 * vts['SL'] / cells if cells else 0.0
 

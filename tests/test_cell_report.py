@@ -62,3 +62,11 @@ def test_placed_design_fails_on_slvt_clock_gate(dont_use):
     assert result.returncode == 1
     assert 'fill, decap and tap cells 2' in result.stdout
     assert "u_clock ICGx1_ASAP7_75t_SL on the don't-use list" in result.stdout
+
+
+def test_slvt_buffer_in_the_clock_tree_fails(dont_use):
+    result = report(dont_use, CASES / 'cell_report_clock.def')
+    assert result.returncode == 1
+    assert 'clkbuf_leaf BUFx4_ASAP7_75t_SL SLVT driving a clock net' in result.stdout
+    assert 'clkbuf_root' not in result.stdout.split('instances outside')[1]
+    assert 'u_data' not in result.stdout
