@@ -133,9 +133,9 @@ misnamed SRAM or slice pin is not seen at this step.
 Status
 ------
 
-Release 1.1 is the run of ``make signoff SIGNOFF_FLAGS=--release`` on a
-clean clone of commit 5ea5a8f, whose figures commit 075211b records. The
-slice passes its sign-off there. The top does not: setup at SS on the west
-input paths (-21.5 ps) and the clock slew at TT of 5 register clock pins
-(62.7 ps against 60 ps) stay open, so the block is delivered as built but
-is not signed off. The README gives each figure with its run and commit.
+Release 1.2 is the run of ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of commit 5d880f9. The slice passes its sign-off there. The
+top does not: setup at SS on the west input paths (-22.5 ps) stays open,
+while its other 29 checks pass, clock slew (54.5 ps against 60 ps) among
+them, so the block is delivered as built but is not signed off. The README
+gives each figure with its run and commit.

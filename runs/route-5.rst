@@ -111,6 +111,10 @@ the released slice.
      - -19.9, -487.6, +11.7 ps
      - not run: 15 registers moved, but within 20 um of the worst ones
        no leaf came more than 10 ps later than their own
+   * - 10
+     - the LVT slice of layout 7 under the top of layout 9d (RVT tree)
+     - detailed routing -190.9 ps; repair stage -120.2, -13,960, +7.9 ps
+     - not run: every west input path 60 to 120 ps short
 
 The SLVT swap alone, on layout 0's routed and extracted top with no wire
 changed, took the router's setup from -20.6 to -14.9 ps (126 gates; 40
@@ -128,7 +132,8 @@ Findings
   clock inverters by name, and a tree of SLVT general buffers would pass it
   while breaking the rule that it states. LVT trees (layouts 7 and 8)
   lower the slice's insertion by about 110 ps, but their top layouts
-  missed by 60 to 90 ps on hold buffers and long input paths.
+  (layouts 7, 8 and 10) missed by 60 to 120 ps on hold buffers and long
+  input paths.
 * Where the copies of slices 2 and 3 stand moves 80 to 90 ps between their
   input and output paths; the repair's buffering of the 128 input bits
   over 200 to 300 um varies by 50 ps between layouts that differ only in a

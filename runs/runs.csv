@@ -47,3 +47,6 @@ route-5/9b,2026-12-24,49830ef,epi_top,repair stage,-14.7,-303.9,11.6,,,,211834.5
 route-5/9c,2026-12-24,49830ef,epi_top,repair stage,-19.5,-481.5,-0.5,,,,211834.5,94.61,,runs/route-5.rst
 route-5/9d,2026-12-24,5d880f9,epi_top,repair stage,-19.9,-481.9,11.7,,0,,211834.5,94.61,,runs/route-5.rst
 route-5/9e,2026-12-24,49830ef,epi_top,repair stage,-19.9,-487.6,11.7,,0,,211834.5,94.61,,runs/route-5.rst
+route-5/10,2026-12-24,5d880f9,epi_top,repair stage,-120.2,-13959.5,7.9,,0,,211834.5,94.61,,runs/route-5.rst
+signoff-5,2026-12-24,5d880f9,epi_slice,sign-off (release),24.9,0.0,13.9,0,0,,34820.5,62.93,,runs/signoff-5.rst
+signoff-5,2026-12-24,5d880f9,epi_top,sign-off (release),-22.5,-756.7,11.1,0,0,,211834.5,,,runs/signoff-5.rst
