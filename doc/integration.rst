@@ -15,7 +15,8 @@ Placement and outline
 * The partial-sum pins lie along the north edge, each slice's 128 bits above
   that slice. The west streams (tables, activations, exponents) lie on the
   west edge, the register port on the east edge between 85 and 97.2 um, and
-  the results, ``clk``, the resets and the scan pins on the south edge.
+  the results, ``clk``, the resets and the scan pins on the south edge,
+  except ``scan_in[0]``, which enters on the west edge just above the band.
 * Every third M7 track, counted from the block's west edge on its own M7
   track grid (first track at x = 0.016 um, pitch 0.064 um, reserved tracks
   at x = 0.144 + 0.192 k um), carries no metal of this block. The chip's
@@ -52,6 +53,14 @@ Clocks and resets
 * ``clk`` (870 ps) enters at the middle of the south edge and ``reg_clk``
   (5 ns, asynchronous) at the east edge. Port budgets count from the mean
   clock arrival at the block's registers, as the SDC of each mode states.
+* The 256 activation copies of slices 2 and 3 (``u_west.slice_oact_data``
+  bits 256 to 511) and the 14 bits of the activation stream's group counter
+  (``u_west.groups_left``) capture their west inputs about 35 ps after the
+  other registers of their leaves, for pin timing; the top's sign-off lists
+  them as registers clocked apart and holds the rest of the port registers
+  to the 43.5 ps window around the mean.
+* ``scan_in[0]`` enters on the west edge just above the band, beside slice
+  0's first chain input; the other scan pins stay on the south edge.
 * Both resets are synchronized inside the block. Each must be held low for
   at least 8 cycles of its own clock.
 * The register port crosses with a four-phase handshake inside the block; the

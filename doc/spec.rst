@@ -497,6 +497,15 @@ four slice clock pins and its own registers, and balances the top's
 interface registers to the slices' insertion delay. ``reg_clk`` enters on the
 east edge and clocks only the register port's own side.
 
+One group of interface registers is clocked apart on purpose. The
+activation copies of slices 2 and 3, which capture ``west_oact_data`` after
+300 to 340 um of the band, and the activation stream's group counter, which
+stands about 300 um from the west pins, hang on a buffer of their own behind
+their leaf of the tree and capture about 35 ps after the other registers of
+that leaf. Their inputs gain that time within the 475 ps budget of the west
+stream, and their outputs, which have more to spare, give it up. A register
+of the group whose input has under 40 ps of hold slack stays on its leaf.
+
 The register port crosses with a four-phase level handshake. The request
 level goes into ``clk`` through a two-flop synchronizer and the acknowledge
 level back into ``reg_clk`` the same way. Address and data are held in the

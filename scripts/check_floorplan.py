@@ -351,6 +351,8 @@ def pin_edge(pin, die):
 def expected_edge(level, name):
     if level == "epi_slice":
         return "north" if name.startswith("north_psum") else "south"
+    if name == "scan_in[0]":
+        return "west"
     for prefix, edge in (("north_", "north"), ("west_", "west"), ("south_", "south"), ("reg_", "east"),
                          ("scan_", "south"), ("clk", "south"), ("rst_n", "south")):
         if name.startswith(prefix):

@@ -152,3 +152,13 @@ def test_statistics_sram_on_its_side_fails(tmp_path):
     assert code == 1
     assert "statistics SRAMs" in failed(lines)
     assert any("lies on its side" in line for line in lines)
+
+
+def test_first_scan_input_edge():
+    sys.path.insert(0, os.path.join(ROOT, "scripts"))
+    import check_floorplan
+
+    # The first scan input enters on the west edge beside slice 0; the others stay south.
+    assert check_floorplan.expected_edge("epi_top", "scan_in[0]") == "west"
+    assert check_floorplan.expected_edge("epi_top", "scan_in[1]") == "south"
+    assert check_floorplan.expected_edge("epi_slice", "scan_in[0]") == "south"

@@ -248,6 +248,14 @@ proc read_stage_constraints {} {
 proc tool_options {step} {
   return {}
 }
+# The router's own settings for a stage, made once its constraints are read.
+proc tool_settings {step} {
+}
+# The router's own loop of repair, routing and extraction on a routed layout, with the
+# setup and hold slack to aim for and the options of the extraction and the router.
+# Without it the repairs above it are the stage's last.
+proc tool_routed_repair {setup_margin hold_margin extract_args route_args} {
+}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }

@@ -13,6 +13,52 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 
+# FIRST SCAN INPUT
+# Slice 0's scan_in[0] has the longest path inside the slice of its chain inputs, and
+# from the pin on the south edge its wire ran 105 um past the list SRAMs and missed the
+# 475 ps budget of the function mode by 11 ps at SS. The pin moves here to the west edge
+# just above the band, beside slice 0's pin, and the buffers of its net go with it.
+# Placed so in the floorplan, the pin changed the global placement of the whole top,
+# whose three layouts missed by 135 to 305 ps (Route 6).
+proc move_first_scan_input {} {
+  set block [ord::get_db_block]
+  set dbu [dbu_per_micron]
+  set slice [$block findInst u_slice0]
+  if {[$block findBTerm {scan_in[0]}] eq "NULL" || $slice eq "NULL"} {
+    return
+  }
+  lassign [$slice getLocation] slice_x band_top
+  set band_top [expr {$band_top / double($dbu)}]
+  place_pin -pin_name {scan_in[0]} -layer M4 -location [list 0.0 [format %.3f [expr {$band_top + 0.3}]]] \
+    -force_to_die_boundary
+  set net [[$block findBTerm {scan_in[0]}] getNet]
+  set moved {}
+  while {$net ne "NULL"} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend moved $inst
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  # Each buffer goes to the band's top row, between the pin and slice 0's scan_in[0].
+  set step [expr {round(8.0 * $dbu / max(1, [llength $moved]))}]
+  set x [expr {round(1.0 * $dbu)}]
+  foreach inst $moved {
+    $inst setLocation $x [expr {round(($band_top - 2.0) * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr x $step
+  }
+  puts "scan_in\[0\] moved to the west edge with [llength $moved] buffers"
+}
+move_first_scan_input
+
 # SIZING
 # A driver is given the smallest cell of its kind and threshold with at least 1.5 times
 # its area.
@@ -154,6 +200,76 @@ dict for {leaf_name sinks} $far {
 }
 puts "clock leaves copied for far registers: $cloned"
 
+# LATE ACTIVATION REGISTERS
+# The activation copies of slices 2 and 3 capture the west inputs after 300 to 340 um of
+# the band, and their inputs missed by up to 20 ps at SS while their outputs into the
+# slices had 44 ps (slice 3) and 123 ps (slice 2) to spare. The stream's group counter
+# (groups_left), which the placement puts 300 um from the west pins, missed by 2 ps on
+# west_oact_valid with 200 ps to spare on its outputs. These registers get a buffer of
+# their own behind each of their leaves, which clocks them about 35 ps later and so
+# moves that time from their outputs to their inputs. The sign-off lists them as
+# registers clocked apart for pin timing (signoff/epi_top.toml). A register whose input
+# has under 40 ps of hold slack stays on its leaf, and the log names it.
+proc late_registers {} {
+  set names {}
+  for {set bit 256} {$bit < 512} {incr bit} {
+    lappend names "u_west.slice_oact_data\[$bit\]\$_DFFE_PP_"
+  }
+  for {set bit 0} {$bit < 14} {incr bit} {
+    lappend names "u_west.groups_left\[$bit\]\$_SDFFE_PP0P_"
+  }
+  return $names
+}
+proc late_leaves {names master} {
+  set block [ord::get_db_block]
+  set groups {}
+  set chosen 0
+  set kept {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no register $name"
+    }
+    set cell [get_cells [string map {"[" "\\[" "]" "\\]"} $name]]
+    if {[get_property [get_pins -of_objects $cell -filter "name==D"] slack_min] < 40.0} {
+      lappend kept $name
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend groups [$net getName] $inst
+    incr chosen
+  }
+  if {[llength $kept] > 0} {
+    puts "registers left on their leaf for hold: $kept"
+  }
+  set made 0
+  dict for {net_name sinks} $groups {
+    set leaf_net [$block findNet $net_name]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+      lassign [$sink getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] late_copy_buf_$made]
+    set net [odb::dbNet_create $block late_copy_clk_$made]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_net
+    [$buffer findITerm Y] connect $net
+    foreach sink $sinks {
+      set iterm [$sink findITerm CLK]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+    $buffer setPlacementStatus PLACED
+    incr made
+  }
+  return "$made buffers for $chosen registers"
+}
+puts "late leaves: [late_leaves [late_registers] BUFx4_ASAP7_75t_R]"
+
 # The sign-off's timing of the routed top read about 18 ps worse than the router's own,
 # so this repair keeps 20 ps in hand.
 repair_timing -setup -setup_margin 20
@@ -179,6 +295,31 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 puts "slew drivers sized up: [upsize_drivers $slow_pins]"
+
+# SLICE INPUTS
+# On the scan inputs of slice 0, which cross the band from the south edge, a BUFx2 that
+# had been a port's buffer before a later repair put another ahead of it kept its
+# don't-touch mark, took 35 ps and left scan_in[2] 3 ps short at SS. Drivers of slice
+# input pins with under 15 ps of setup slack lose such a stale mark, unless a port
+# drives them, and get the next drive.
+set slice_inputs {}
+foreach pin [get_pins -quiet u_slice*/*] {
+  if {[get_property $pin direction] eq "input" && [get_property $pin slack_max] ne ""
+      && [get_property $pin slack_max] < 15.0} {
+    lappend slice_inputs $pin
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$inst eq "NULL" || ![$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set input_net [[$inst findITerm A] getNet]
+      if {$input_net ne "NULL" && [llength [$input_net getBTerms]] == 0} {
+        $inst setDoNotTouch 0
+      }
+    }
+  }
+}
+puts "slice input drivers sized up: [upsize_drivers $slice_inputs]"
 
 # The sign-off holds register clock pins to 60 ps at the typical corner. A leaf of the
 # tree with far registers read 80 ps at the slow corner (68 ps typical), so leaves whose
@@ -298,6 +439,22 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 puts "gates given their SLVT twin: $swapped; kept for hold: $kept"
+
+# ROUTED REPAIR
+# The paths left short are repaired in rounds on the routed layout, each one routed and
+# extracted again, where the router has such a loop (the tool folder's hook file). The
+# sign-off's setup read 2.6 ps under the router's on the Route 5 layout, so the loop aims
+# 10 ps over.
+tool_settings eco
+tool_routed_repair 10 $hold_margin [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+  [list -bottom_routing_layer $bottom_route_layer -top_routing_layer $top_route_layer]
+check_placement
+drt::check_drc -output_file $out_dir/6_eco_drc.rpt
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/6_eco.spef
+read_corner_parasitics $corners $out_dir/6_eco.spef
+read_stage_constraints
+
 save_stage $out_dir 6_eco
 write_verilog -remove_cells [concat $decap_cells $fill_cells TAPCELL_ASAP7_75t_R] $out_dir/6_eco.v
 report_stage $out_dir 6_eco
