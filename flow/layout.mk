@@ -4,7 +4,9 @@
 include tools/layout.mk
 
 LAYOUT_BUILD ?= build
-LAYOUT_THREADS ?= 4
+# The routed repair loop's rounds were judged at 8 threads (Route 6), and a layout
+# repeats exactly at a fixed thread count, so the count is pinned.
+LAYOUT_THREADS ?= 8
 LAYOUT_DONT_USE ?= $(LAYOUT_BUILD)/cells/dont_use.txt
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
