@@ -142,9 +142,10 @@ misnamed SRAM or slice pin is not seen at this step.
 Status
 ------
 
-Release 1.2 is the run of ``make signoff SIGNOFF_FLAGS=--release`` on a
-clean clone of commit 5d880f9. The slice passes its sign-off there. The
-top does not: setup at SS on the west input paths (-22.5 ps) stays open,
-while its other 29 checks pass, clock slew (54.5 ps against 60 ps) among
-them, so the block is delivered as built but is not signed off. The README
-gives each figure with its run and commit.
+Release 1.3 is the run of ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of commit f246374 (Sign-off 6). Both levels give SIGNOFF PASS
+there, the slice with 29 checks passed and the top with 30, so the block is
+delivered as a signed-off production block. The top's setup at SS passes by
+1.7 ps and its hold by 11.1 ps; the registers clocked apart for pin timing
+are named under Clocks above and in the top's sign-off configuration (270
+listed; in this layout five of the copies stay on their leaf for hold). The README gives each figure with its run and commit.
