@@ -9,7 +9,7 @@ set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THRE
 
 # LAYERS
 set signal_layers M2-M6
-set clock_layers M4-M6
+set clock_layers M5-M6
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set supply_pin_layer M6

@@ -79,20 +79,25 @@ proc read_corner_parasitics {corners spef} {
   }
 }
 
-# Router markers and nets without wires, for the route stage's metrics.
-proc route_metrics {out_dir name drc_report} {
-  set markers 0
-  if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    foreach line [split [read $file] "\n"] {
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr markers
-      }
-    }
-    close $file
-  } else {
+# Markers in a router report
+proc drc_markers {drc_report} {
+  if {![file exists $drc_report]} {
     error "no router report $drc_report"
   }
+  set markers 0
+  set file [open $drc_report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $file
+  return $markers
+}
+
+# Router markers and nets without wires, for the route stage's metrics.
+proc route_metrics {out_dir name drc_report} {
+  set markers [drc_markers $drc_report]
   set unrouted 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -240,6 +245,75 @@ proc read_stage_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::env(LAYOUT_SDC)
   set_propagated_clock [all_clocks]
+}
+
+# CLOCK GATES BY REGION
+# A gate whose registers spread over several regions is copied once per region, each copy
+# placed at the centre of its registers, so that a gated branch is no deeper than a leaf.
+proc split_clock_gates {region_size min_group} {
+  set block [ord::get_db_block]
+  set dbu [dbu_per_micron]
+  set step [expr {round($region_size * $dbu)}]
+  set copies 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    array unset groups
+    foreach sink [$output getITerms] {
+      if {[$sink isOutputSignal]} {
+        continue
+      }
+      lassign [[$sink getInst] getLocation] x y
+      lappend groups([expr {$x / $step}],[expr {$y / $step}]) $sink
+    }
+    set sizes {}
+    foreach key [array names groups] {
+      lappend sizes [list [llength $groups($key)] $key]
+    }
+    set keys {}
+    foreach item [lsort -integer -decreasing -index 0 $sizes] {
+      lappend keys [lindex $item 1]
+    }
+    set kept [lindex $keys 0]
+    foreach key [lrange $keys 1 end] {
+      if {[llength $groups($key)] < $min_group} {
+        set groups($kept) [concat $groups($kept) $groups($key)]
+        continue
+      }
+      incr copies
+      set name "[$gate getName]_region_$copies"
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $groups($key) {
+        $sink disconnect
+        $sink connect $net
+      }
+      place_at_centre $copy $groups($key)
+    }
+    place_at_centre $gate $groups($kept)
+  }
+  puts "clock gate copies: $copies"
+}
+proc place_at_centre {inst sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $inst setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $inst setPlacementStatus PLACED
 }
 
 # TOOL OPTIONS

@@ -12,6 +12,13 @@ foreach {layer adjustment} $route_adjustments {
 detailed_route -output_drc $out_dir/5_route_drc.rpt -bottom_routing_layer $bottom_route_layer \
   -top_routing_layer $top_route_layer -verbose 1
 
+# A call that stops with markers left goes on from its own wires in a second one. On the
+# top a crowded channel mouth left 65 markers, 19 of them shorts, after the first call.
+if {[drc_markers $out_dir/5_route_drc.rpt] > 0} {
+  detailed_route -output_drc $out_dir/5_route_drc.rpt -bottom_routing_layer $bottom_route_layer \
+    -top_routing_layer $top_route_layer -verbose 1
+}
+
 check_placement
 
 # The database and DEF are written before extraction, which leaves out the router's
