@@ -122,8 +122,8 @@ $(EQUIV_DIR)/%.detected: tests/cases/%.txt tests/equiv/change_gate.py $(CHECK_SL
 
 # FLAT TIMING
 # The top is linked flat with the slice netlist in its four places, each level on its
-# own parasitics. Setup is timed at SS and hold at FF, and a slack below -FLAT_MARGIN
-# (ps) fails.
+# own parasitics. Setup is timed at SS and hold at FF. A slack below -FLAT_MARGIN (ps)
+# fails, and so does a loaded driver without parasitics.
 FLAT_DIR := $(CHECKS_DIR)/flat
 FLAT_MARGIN ?= 0
 FLAT_THREADS ?= 4
@@ -135,15 +135,16 @@ FLAT_SLICE_SPEF_SS ?= $(call spef_of,epi_slice,SS)
 FLAT_SLICE_SPEF_FF ?= $(call spef_of,epi_slice,FF)
 
 # $(call flat_timing,NAME,CORNER,SDC,TOP_SPEF,SLICE_SPEF)
-# A measured miss passes only where signoff/pending lists it as check:epi_top:flat:CHECK; a run
-# that ends without its result line fails.
+# A measured miss passes only where signoff/pending lists it as check:epi_top:flat:CHECK and
+# every loaded driver has parasitics; a run that ends without its result line fails.
 flat_timing = mkdir -p $(FLAT_DIR); rm -f $(FLAT_DIR)/$(1).log; \
 	FLAT_CORNER=$(2) FLAT_REPORT=$(FLAT_DIR)/$(1).rpt FLAT_SDC=$(3) FLAT_TOP_SPEF=$(4) FLAT_SLICE_SPEF=$(5) \
 	FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) FLAT_MARGIN=$(FLAT_MARGIN) \
 	FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) FLAT_THREADS=$(FLAT_THREADS) \
 	timeout $(CHECK_TIMEOUT_S) env $(LAYOUT_RUN) -log $(FLAT_DIR)/$(1).log scripts/flat_timing.tcl > /dev/null 2>&1; \
 	status=$$?; grep -hE '^(flat |Error)' $(FLAT_DIR)/$(1).log; test $$status -eq 0 || \
-	{ grep -qE '^flat .*: FAIL$$' $(FLAT_DIR)/$(1).log && grep -q '^check:epi_top:flat:$(1) ' signoff/pending && \
+	{ grep -qE '^flat .*, 0 loaded drivers without parasitics .*: FAIL$$' $(FLAT_DIR)/$(1).log && \
+	  grep -q '^check:epi_top:flat:$(1) ' signoff/pending && \
 	  echo 'OPEN epi_top:flat:$(1): a measured miss, listed in signoff/pending as check:epi_top:flat:$(1)'; }
 
 FLAT_NETLISTS := $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST)
@@ -157,9 +158,15 @@ flat-timing-hold: $(FLAT_NETLISTS)
 	@$(call flat_timing,hold_FF,FF,$(FLAT_SDC),$(FLAT_TOP_SPEF_FF),$(FLAT_SLICE_SPEF_FF))
 
 # BAD INPUTS
-# Slice parasitics named where no file is, and a clock tighter than any layout of this
-# design meets. Both runs have to fail for that reason.
-flat-timing-cases: $(FLAT_NETLISTS)
+# Slice parasitics named where no file is, a clock tighter than any layout of this
+# design meets, and slice parasitics without one loaded net, each run on the whole flat
+# link, and an annotation report in words the check does not know. Each has to fail for
+# that reason.
+$(FLAT_DIR)/drop_loaded.spef: $(FLAT_SLICE_SPEF_SS) tests/timing/spef_case.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/timing/spef_case.py --spef $< --out $@ --drop-loaded
+
+flat-timing-cases: $(FLAT_NETLISTS) $(FLAT_DIR)/drop_loaded.spef
 	@rm -f $(FLAT_DIR)/absent.spef
 	@! ( $(call flat_timing,case_missing_spef,SS,$(FLAT_SDC),$(FLAT_TOP_SPEF_SS),$(FLAT_DIR)/absent.spef) ) \
 	  && grep -q 'cannot read' $(FLAT_DIR)/case_missing_spef.log
@@ -167,3 +174,9 @@ flat-timing-cases: $(FLAT_NETLISTS)
 	@! ( $(call flat_timing,case_tight_clock,SS,tests/cases/flat_tight_clock.sdc,$(FLAT_TOP_SPEF_SS),$(FLAT_SLICE_SPEF_SS)) ) \
 	  && grep -q ': FAIL$$' $(FLAT_DIR)/case_tight_clock.log
 	@echo "tests/cases/flat_tight_clock.sdc: negative slack detected"
+	@! ( $(call flat_timing,case_dropped_net,SS,$(FLAT_SDC),$(FLAT_TOP_SPEF_SS),$(FLAT_DIR)/drop_loaded.spef) ) \
+	  && grep -qE ', [1-9][0-9]* loaded drivers without parasitics .*: FAIL$$' $(FLAT_DIR)/case_dropped_net.log
+	@echo "$(FLAT_DIR)/drop_loaded.spef: loaded drivers without parasitics detected"
+	@! tclsh tests/timing/annotation_case.tcl tests/cases/flat_annotation_garbled.txt > $(FLAT_DIR)/case_garbled.log 2>&1 \
+	  && grep -q 'does not parse' $(FLAT_DIR)/case_garbled.log
+	@echo "tests/cases/flat_annotation_garbled.txt: unparsed annotation report detected"
