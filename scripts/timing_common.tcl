@@ -86,8 +86,13 @@ proc parse_annotation {text} {
 }
 
 # Loads of a driver's whole net across the hierarchy; a pin without a net has none.
-proc driver_loads {pin} {
+proc pin_net {pin} {
   set net [get_nets -quiet -of_objects $pin]
+  return [expr {$net eq "NULL" ? "" : $net}]
+}
+
+proc driver_loads {pin} {
+  set net [pin_net $pin]
   if {$net eq ""} {
     return 0
   }
@@ -134,7 +139,7 @@ proc driver_classes {names} {
       set kind "[get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]"
       regsub {_ASAP7_75t_[A-Z]+/} $kind / kind
       regsub {\[[0-9]+\]$} $kind {[*]} kind
-      if {[get_nets -quiet -of_objects $pin] eq ""} {
+      if {[pin_net $pin] eq ""} {
         append kind " unconnected"
       }
     }

@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 CHECK_TIMEOUT_S ?= 1800
 
 .PHONY: scan-flush scan-flush-cases equiv equiv-slice equiv-top equiv-cases
-.PHONY: flat-timing flat-timing-setup flat-timing-hold flat-timing-cases
+.PHONY: flat-timing flat-timing-setup flat-timing-hold flat-timing-cases clock-insertion clock-insertion-cases
 
 # RESULTS UNDER CHECK
 # The routed netlist of a level once layout has written it, else a netlist and
@@ -180,3 +180,77 @@ flat-timing-cases: $(FLAT_NETLISTS) $(FLAT_DIR)/drop_loaded.spef
 	@! tclsh tests/timing/annotation_case.tcl tests/cases/flat_annotation_garbled.txt > $(FLAT_DIR)/case_garbled.log 2>&1 \
 	  && grep -q 'does not parse' $(FLAT_DIR)/case_garbled.log
 	@echo "tests/cases/flat_annotation_garbled.txt: unparsed annotation report detected"
+
+# CLOCK INSERTION
+# Clock arrival at the register clock pins of the slice alone, of the top alone on the
+# slice's timing view and of the flat hierarchy, at SS and FF, on the router's
+# extraction and without derates. Each level has one extraction for both corners. A
+# bound (ps) left empty is not checked; the bounds hold for clk, and reg_clk is reported.
+CLOCK_DIR := $(CHECKS_DIR)/clock
+CLOCK_THREADS ?= 4
+CLOCK_MEAN_MAX_PS_slice_SS ?=
+CLOCK_MEAN_MAX_PS_top_SS ?=
+CLOCK_MEAN_MAX_PS_flat_SS ?= 450
+CLOCK_SKEW_MAX_PS_slice_SS ?= 60
+CLOCK_SKEW_MAX_PS_top_SS ?= 80
+CLOCK_SKEW_MAX_PS_flat_SS ?= 100
+CLOCK_MEAN_MAX_PS_slice_FF ?=
+CLOCK_MEAN_MAX_PS_top_FF ?=
+CLOCK_MEAN_MAX_PS_flat_FF ?=
+CLOCK_SKEW_MAX_PS_slice_FF ?=
+CLOCK_SKEW_MAX_PS_top_FF ?=
+CLOCK_SKEW_MAX_PS_flat_FF ?=
+CLOCK_NAMES_slice := clk
+CLOCK_NAMES_top := clk reg_clk
+CLOCK_NAMES_flat := clk reg_clk
+CLOCK_SDC_slice := constraints/epi_slice.func.sdc
+CLOCK_SDC_top := constraints/epi_top.func.sdc
+CLOCK_SDC_flat := constraints/epi_top.func.sdc
+CLOCK_RUNS := slice_SS slice_FF top_SS top_FF flat_SS flat_FF
+
+# $(call clock_insertion,NAME,LEVEL,CORNER,SLICE_SPEF,CLOCKS)
+# A run passes only when it exits cleanly with a PASS line for each of its clocks.
+clock_insertion = mkdir -p $(CLOCK_DIR); rm -f $(CLOCK_DIR)/$(1).log; \
+	CLOCK_LEVEL=$(2) CLOCK_CORNER=$(3) CLOCK_REPORT=$(CLOCK_DIR)/$(1).rpt CLOCK_NAMES='$(5)' CLOCK_SDC=$(CLOCK_SDC_$(2)) \
+	CLOCK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CLOCK_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
+	CLOCK_TOP_SPEF=$(call spef_of,epi_top) CLOCK_SLICE_SPEF=$(4) CLOCK_SLICE_LIB=$(RESULTS)/epi_slice/layout/epi_slice_$(3).lib \
+	CLOCK_MEAN_MAX_PS=$(CLOCK_MEAN_MAX_PS_$(2)_$(3)) CLOCK_SKEW_MAX_PS=$(CLOCK_SKEW_MAX_PS_$(2)_$(3)) CLOCK_THREADS=$(CLOCK_THREADS) \
+	timeout $(CHECK_TIMEOUT_S) env $(LAYOUT_RUN) -log $(CLOCK_DIR)/$(1).log scripts/clock_insertion.tcl > /dev/null 2>&1; \
+	status=$$?; grep -hE '^(clock |Error)' $(CLOCK_DIR)/$(1).log; \
+	test $$status -eq 0 && test $$(grep -cE '^clock .*: PASS$$' $(CLOCK_DIR)/$(1).log) -eq $(words $(5))
+
+clock_level = $(word 1,$(subst _, ,$(1)))
+clock_corner = $(word 2,$(subst _, ,$(1)))
+
+.PHONY: $(CLOCK_RUNS:%=clock-insertion-%)
+
+clock-insertion: $(CLOCK_RUNS:%=clock-insertion-%)
+
+$(CLOCK_RUNS:%=clock-insertion-%): clock-insertion-%: $(FLAT_NETLISTS)
+	@$(call clock_insertion,$*,$(call clock_level,$*),$(call clock_corner,$*),$(call spef_of,epi_slice),$(CLOCK_NAMES_$(call clock_level,$*)))
+
+# BAD INPUTS
+# Slice parasitics with one leaf of the tree slowed past the skew bound, slice
+# parasitics without that leaf's net, and a clock that reaches no register of the slice.
+# Each run has to fail for that reason.
+CLOCK_CASE_LEAF ?= clknet_leaf_63_clk
+CLOCK_CASE_FACTOR ?= 20
+
+$(CLOCK_DIR)/slow_leaf.spef: $(call spef_of,epi_slice) tests/timing/spef_case.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/timing/spef_case.py --spef $< --out $@ --scale $(CLOCK_CASE_LEAF) --factor $(CLOCK_CASE_FACTOR)
+
+$(CLOCK_DIR)/no_leaf.spef: $(call spef_of,epi_slice) tests/timing/spef_case.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/timing/spef_case.py --spef $< --out $@ --drop $(CLOCK_CASE_LEAF)
+
+clock-insertion-cases: $(FLAT_NETLISTS) $(CLOCK_DIR)/slow_leaf.spef $(CLOCK_DIR)/no_leaf.spef
+	@! ( $(call clock_insertion,case_slow_leaf,slice,SS,$(CLOCK_DIR)/slow_leaf.spef,clk) ) \
+	  && grep -qE '^clock .*skew above its bound: FAIL$$' $(CLOCK_DIR)/case_slow_leaf.log
+	@echo "$(CLOCK_DIR)/slow_leaf.spef: skew above its bound detected"
+	@! ( $(call clock_insertion,case_no_leaf,slice,SS,$(CLOCK_DIR)/no_leaf.spef,clk) ) \
+	  && grep -qE '^clock .*, [1-9][0-9]* clock drivers without parasitics.*: FAIL$$' $(CLOCK_DIR)/case_no_leaf.log
+	@echo "$(CLOCK_DIR)/no_leaf.spef: clock net without parasitics detected"
+	@! ( $(call clock_insertion,case_no_register,slice,SS,$(call spef_of,epi_slice),clk reg_clk) ) \
+	  && grep -qE '^clock epi_slice alone SS reg_clk .*registers 0: FAIL$$' $(CLOCK_DIR)/case_no_register.log
+	@echo "reg_clk on the slice: no register detected"

@@ -58,17 +58,18 @@ def scale_block(block, factor):
 def main():
     parser = argparse.ArgumentParser(
         description="Writes a copy of a SPEF file with one net changed, as a bad input for the timing checks.",
-        epilog="--drop-loaded leaves out the first net that has a cell driver and a cell load; "
-        "--scale NET multiplies the resistance and capacitance of NET by --factor.",
+        epilog="--drop-loaded leaves out the first net that has a cell driver and a cell load, --drop NET "
+        "leaves out NET, and --scale NET multiplies the resistance and capacitance of NET by --factor.",
     )
     parser.add_argument("--spef", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--drop-loaded", action="store_true")
+    parser.add_argument("--drop")
     parser.add_argument("--scale")
     parser.add_argument("--factor", type=float, default=1.0)
     args = parser.parse_args()
-    if args.drop_loaded == bool(args.scale):
-        sys.exit("give exactly one of --drop-loaded and --scale")
+    if [bool(args.drop_loaded), bool(args.drop), bool(args.scale)].count(True) != 1:
+        sys.exit("give exactly one of --drop-loaded, --drop and --scale")
 
     with open(args.spef) as stream:
         lines = stream.readlines()
@@ -82,6 +83,9 @@ def main():
         if args.drop_loaded and is_loaded(lines[start:end]):
             chosen = (start, end, name, [])
             break
+        if args.drop and (key == args.drop or key == indexes.get(args.drop)):
+            chosen = (start, end, name, [])
+            break
         if args.scale and (key == args.scale or key == indexes.get(args.scale)):
             chosen = (start, end, name, scale_block(lines[start:end], args.factor))
             break
@@ -89,7 +93,7 @@ def main():
         sys.exit(f"{args.spef}: no net to change")
     start, end, name, replacement = chosen
 
-    if args.drop_loaded:
+    if args.drop_loaded or args.drop:
         change = f"net {name} left out"
     else:
         change = f"resistance and capacitance of net {name} times {args.factor:g}"
