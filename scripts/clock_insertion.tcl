@@ -178,6 +178,22 @@ foreach name $clock_names {
   if {[llength $port_times]} {
     append extra [format ", port registers %d mean %.1f ps" [llength $port_times] [lindex [summary $port_times] 1]]
   }
+  if {$level eq "flat"} {
+    set inside {}
+    set outside {}
+    dict for {pin time} $flops {
+      if {[regexp {^u_slice[0-9]+/} $pin]} {
+        lappend inside $time
+      } else {
+        lappend outside $time
+      }
+    }
+    foreach {label times} [list "top registers" $outside "slice registers" $inside] {
+      if {[llength $times]} {
+        append extra [format ", %s %d mean %.1f ps" $label [llength $times] [lindex [summary $times] 1]]
+      }
+    }
+  }
   if {[dict size $macros]} {
     lassign [summary [dict values $macros]] first middle last
     append extra [format ", SRAM clock pins %d mean %.1f ps latest %.1f ps" [dict size $macros] $middle $last]
