@@ -108,13 +108,17 @@ proc port_registers {} {
   # One path to each endpoint behind an input, and a few to each output, name the
   # registers at the ports.
   set cells {}
+  set ends {}
   foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-    dict set cells [get_full_name [get_cells -quiet -of_objects [get_property $path endpoint]]] 1
+    lappend ends [get_property $path endpoint]
   }
   foreach path [find_timing_paths -to $data_outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 20 -unique_paths_to_endpoint] {
-    set start [get_property $path startpoint]
-    if {[get_cells -quiet -of_objects $start] ne ""} {
-      dict set cells [get_full_name [get_cells -of_objects $start]] 1
+    lappend ends [get_property $path startpoint]
+  }
+  foreach pin $ends {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne ""} {
+      dict set cells [get_full_name $cell] 1
     }
   }
   return $cells
@@ -133,6 +137,7 @@ foreach name $bare_clock_drivers {
   puts $stream "  $name"
 }
 
+set ports [port_registers]
 set lines {}
 set failed 0
 foreach name $clock_names {
@@ -140,8 +145,6 @@ foreach name $clock_names {
   set flops {}
   set macros {}
   set views {}
-  set earliest_pin ""
-  set latest_pin ""
   if {$clock ne ""} {
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
       set cell [get_cells -of_objects $pin]
@@ -167,7 +170,6 @@ foreach name $clock_names {
   set ordered [lsort -real -stride 2 -index 1 $flops]
   puts $stream "$name: earliest [lindex $ordered 0] [format %.1f [lindex $ordered 1]] ps, latest [lindex $ordered end-1] [format %.1f [lindex $ordered end]] ps"
 
-  set ports [port_registers]
   set port_times {}
   dict for {pin time} $flops {
     if {[dict exists $ports [file dirname $pin]]} {
