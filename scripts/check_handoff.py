@@ -6,6 +6,7 @@ import re
 import sys
 
 SUPPLIES = {"VDD": "power", "VSS": "ground"}
+CHECK_ROLES = {"setup", "hold", "recovery", "removal"}
 DIRECTIONS = {"input": "input", "output": "output", "inout": "inout"}
 
 # Netgen's banner, its start-up warnings and the case warning after a SPICE file. Every
@@ -225,6 +226,92 @@ def read_timer_report(path):
     return pins
 
 
+def read_timer_arcs(path):
+    """Clock pins, the clocks that each pin is checked against, and the path ends at each input."""
+    clocks, checks, ends = set(), {}, {}
+    for line in open(path):
+        words = line.split()
+        if words[:1] == ["clock"] and len(words) == 2:
+            clocks.add(words[1])
+        elif words[:1] == ["arc"] and len(words) == 4 and words[3] in CHECK_ROLES:
+            checks.setdefault(words[2], set()).add(words[1])
+        elif words[:1] == ["end"] and len(words) == 4:
+            ends.setdefault(words[1], []).append((words[2], float(words[3])))
+    return clocks, checks, ends
+
+
+# INTEGRATION CONSTRAINTS
+def read_integration(path):
+    """Each statement of a constraint file as its command and the objects it names."""
+    statements = []
+    text = re.sub(r"\\\n", " ", open(path).read())
+    for line in text.splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        # A bus bit's brackets are escaped in Tcl, which the search for commands must skip.
+        line = line.replace("\\[", "\x01").replace("\\]", "\x02")
+        objects = []
+        for found in re.finditer(r"\[\s*(get_\w+)\s+([^\]]*)\]", line):
+            for word in re.sub(r'[{}"]', " ", found.group(2)).split():
+                if not word.startswith("-"):
+                    objects.append((found.group(1), word.replace("\x01", "[").replace("\x02", "]")))
+        statements.append((line.split()[0], objects))
+    return statements
+
+
+def pins_matching(pattern, pins):
+    """Pins that a name matches, where only * is a wildcard and brackets are bus bits."""
+    expression = re.compile(re.escape(pattern).replace(r"\*", ".*") + "$")
+    return {pin for pin in pins if expression.match(pin)}
+
+
+def check_integration(report, level, path, view_pins, timers):
+    prefix = "$%s_instance/" % level
+    statements = read_integration(path)
+    named, bounded, foreign = set(), set(), []
+    for command, objects in statements:
+        for kind, name in objects:
+            found = pins_matching(name[len(prefix):], view_pins) if kind == "get_pins" and name.startswith(prefix) else set()
+            if not found:
+                foreign.append("%s %s" % (kind, name))
+            named |= found
+            if command in ("set_max_delay", "set_min_delay"):
+                bounded |= found
+    if not view_pins:
+        foreign.append("no timing view to hold the names against")
+    report.result("integration constraints", bool(named) and not foreign,
+                  ("names what is no pin of the view: %s" % names(foreign)) if foreign else
+                  "%d statements naming %d pins of the view (%s)" % (len(statements), len(named), names(named)))
+
+    if not timers:
+        report.result("integration crossings", False, "needs the timer's read-back of the views")
+    for timer in timers:
+        clocks, checks, ends = read_timer_arcs(timer)
+        crossing = {pin for pin, related in checks.items() if len(related & clocks) > 1}
+        missing = crossing - named
+        report.result("integration crossings", not missing,
+                      ("%s: %d pins checked against several clocks and not named (%s)"
+                       % (os.path.basename(timer), len(missing), names(missing)))
+                      if missing else "%s: %d pins checked against several of %s, all named"
+                      % (os.path.basename(timer), len(crossing), " ".join(sorted(clocks))))
+        problems = []
+        if not ends:
+            problems.append("the timer read no integration constraints")
+        if not bounded:
+            problems.append("no delay bound in the constraints")
+        for pin in sorted(bounded):
+            kinds = ends.get(pin, [])
+            if not any(kind == "path_delay" for kind, _ in kinds):
+                problems.append("%s ends on %s" % (pin, " ".join(kind for kind, _ in kinds) or "no path"))
+            elif min(slack for kind, slack in kinds if kind == "path_delay") < 0:
+                problems.append("%s misses its bound" % pin)
+        report.result("timer: integration", not problems, "; ".join(problems) if problems else
+                      "%s: a path delay ends at %s" % (os.path.basename(timer), ", ".join(
+                          "%s with %.1f ps left" % (pin, min(slack for kind, slack in ends[pin] if kind == "path_delay"))
+                          for pin in sorted(bounded))))
+
+
 # RESERVED M7 TRACKS
 def reserved_tracks(def_path, phase):
     """The die and the reserved M7 track positions, from the header of a DEF."""
@@ -325,6 +412,8 @@ def main(argv=None):
                         help="a cell that netgen may hold as a placeholder, with no netlist of its own")
     parser.add_argument("--router", help="pins as the router read the abstract with the netlist")
     parser.add_argument("--timer", action="append", default=[], help="pins as the timer read each Liberty view")
+    parser.add_argument("--integration-sdc",
+                        help="chip-level constraints of the level, naming pins of $<level>_instance only")
     parser.add_argument("--def", dest="def_file", help="the routed DEF, for the reserved M7 tracks")
     parser.add_argument("--reserved-tracks", action="store_true",
                         help="hold the abstract's M7 to the level's reserved tracks, as the floorplan check knows them")
@@ -439,6 +528,13 @@ def main(argv=None):
     for path in args.timer:
         views += 1
         compare(report, "timer: %s" % os.path.basename(path), ports, read_timer_report(path), "pins linked")
+
+    if args.integration_sdc:
+        views += 1
+        view_pins = set()
+        for path in args.lib:
+            view_pins |= set(read_liberty(path, args.level)[0])
+        check_integration(report, args.level, args.integration_sdc, view_pins, args.timer)
 
     if args.reserved_tracks:
         views += 1

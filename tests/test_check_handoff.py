@@ -10,17 +10,18 @@ ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / 'scripts' / 'check_handoff.py'
 NETGEN_SCRIPT = ROOT / 'flow' / 'lib' / 'handoff_lvs.tcl'
 LEVEL = 'epi_top'
-PORTS = [('clk', 'input'), ('data[0]', 'input'), ('data[1]', 'input'), ('ready', 'output')]
+PORTS = [('clk', 'input'), ('reg_clk', 'input'), ('data[0]', 'input'), ('data[1]', 'input'), ('ready', 'output')]
 
-NETLIST = '''module epi_top (clk, data, ready);
+NETLIST = '''module epi_top (clk, reg_clk, data, ready);
  input clk;
+ input reg_clk;
  output ready;
  input [1:0] data;
  BUFx2_ASAP7_75t_R u_buffer (.A(clk), .Y(ready));
 endmodule
 '''
 
-LVS_NETLIST = NETLIST.replace('(clk, data, ready);', '(clk, data, ready, VDD, VSS);').replace(
+LVS_NETLIST = NETLIST.replace('(clk, reg_clk, data, ready);', '(clk, reg_clk, data, ready, VDD, VSS);').replace(
     ' input [1:0] data;', ' input [1:0] data;\n inout VDD;\n inout VSS;')
 
 CDL = '''.SUBCKT BUFx2_ASAP7_75t_R A VDD VSS Y
@@ -260,7 +261,7 @@ def test_missing_view_fails(tmp_path):
 
 
 def test_netgen_missing_a_pin_fails(tmp_path):
-    result = run(views(tmp_path, netgen=netgen_log(pins=['clk', 'data[0]', 'data[1]', 'VDD', 'VSS'])))
+    result = run(views(tmp_path, netgen=netgen_log(pins=['clk', 'reg_clk', 'data[0]', 'data[1]', 'VDD', 'VSS'])))
     assert result.returncode == 1
     assert 'FAIL netgen: pins' in result.stdout
     assert '1 ports without a pin (ready)' in result.stdout
@@ -305,6 +306,67 @@ def test_kit_cell_as_placeholder_fails(tmp_path):
     assert '(BUFx2_ASAP7_75t_R)' in result.stdout
 
 
+# INTEGRATION CONSTRAINTS
+INTEGRATION = r'''# RESET PINS
+set_max_delay 870 -ignore_clock_latency -to [get_pins $epi_top_instance/data\[1\]]
+'''
+
+
+def integration_timer(crossing=('data[1]',), ends=(('data[1]', 'path_delay', 820.5),)):
+    lines = ['pin %s %s connected' % port for port in PORTS] + ['clock clk', 'clock reg_clk']
+    lines += ['arc clk clk period', 'arc clk data[0] setup', 'arc clk data[0] hold', 'arc clk ready Reg_Clk_to_Q']
+    for pin in crossing:
+        lines += ['arc clk %s setup' % pin, 'arc reg_clk %s setup' % pin]
+    lines += ['end %s %s %.1f' % end for end in ends]
+    return '\n'.join(lines) + '\n'
+
+
+def integration_run(tmp_path, constraints=INTEGRATION, timer=None):
+    paths = views(tmp_path, timer=timer or integration_timer())
+    paths['integration'] = tmp_path / 'epi_top.integration.sdc'
+    if constraints is not None:
+        paths['integration'].write_text(constraints)
+    return run(paths, '--integration-sdc', str(paths['integration']))
+
+
+def test_integration_constraints_pass(tmp_path):
+    result = integration_run(tmp_path)
+    assert result.returncode == 0, result.stdout
+    assert '1 statements naming 1 pins of the view (data[1])' in result.stdout
+    assert 'a path delay ends at data[1] with 820.5 ps left' in result.stdout
+
+
+def test_integration_pin_not_in_view_fails(tmp_path):
+    result = integration_run(tmp_path, INTEGRATION.replace(r'data\[1\]', r'data\[2\]'))
+    assert result.returncode == 1
+    assert 'FAIL integration constraints' in result.stdout
+    assert 'get_pins $epi_top_instance/data[2]' in result.stdout
+
+
+def test_integration_port_of_the_chip_fails(tmp_path):
+    result = integration_run(tmp_path, INTEGRATION.replace(r'get_pins $epi_top_instance/data\[1\]', 'get_ports reset'))
+    assert result.returncode == 1
+    assert 'names what is no pin of the view: get_ports reset' in result.stdout
+
+
+def test_crossing_pin_left_out_fails(tmp_path):
+    result = integration_run(tmp_path, timer=integration_timer(crossing=('data[0]', 'data[1]')))
+    assert result.returncode == 1
+    assert 'FAIL integration crossings' in result.stdout
+    assert 'not named (data[0])' in result.stdout
+
+
+def test_bound_the_timer_did_not_apply_fails(tmp_path):
+    result = integration_run(tmp_path, timer=integration_timer(ends=(('data[1]', 'check', 120.0),)))
+    assert result.returncode == 1
+    assert 'data[1] ends on check' in result.stdout
+
+
+def test_integration_constraints_missing_fail(tmp_path):
+    result = integration_run(tmp_path, constraints=None)
+    assert result.returncode == 1
+    assert 'FAIL check_handoff' in result.stdout
+
 # NETGEN ITSELF
 def netgen_run(tmp_path, netlist=None):
     netgen = shutil.which(os.environ.get('NETGEN', 'netgen'))
@@ -324,7 +386,7 @@ def test_netgen_reads_the_lvs_netlist(tmp_path):
     assert status == 0, log
     result = run(views(tmp_path, netgen=log))
     assert result.returncode == 0, result.stdout
-    assert '6 pins with the supplies, as the netlist' in result.stdout
+    assert '7 pins with the supplies, as the netlist' in result.stdout
 
 
 def test_netgen_reading_a_wrong_cell_pin_fails(tmp_path):
