@@ -54,8 +54,9 @@ $(3)/readback/router.txt: $(3)/$(1).lef $(3)/readback/wrapper.v flow/lib/handoff
 	LAYOUT_LEVEL=$(1) LAYOUT_ABSTRACT=$(3)/$(1).lef LAYOUT_WRAPPER=$(3)/readback/wrapper.v LAYOUT_REPORT=$$@ \
 	$(LAYOUT_RUN) -log $(3)/readback/router.log flow/lib/handoff_router.tcl
 
-$(3)/readback/timer_%.txt: $(3)/$(1)_%.lib $(3)/readback/wrapper.v flow/lib/handoff_timer.tcl
+$(3)/readback/timer_%.txt: $(3)/$(1)_%.lib $(3)/readback/wrapper.v flow/lib/handoff_timer.tcl $(HANDOFF_INTEGRATION_$(1))
 	HANDOFF_LEVEL=$(1) HANDOFF_LIBERTY=$$< HANDOFF_WRAPPER=$(3)/readback/wrapper.v HANDOFF_REPORT=$$@ \
+	HANDOFF_INTEGRATION_SDC=$(HANDOFF_INTEGRATION_$(1)) \
 	$(TIMER_RUN) flow/lib/handoff_timer.tcl > $(3)/readback/timer_$$*.log 2>&1 || { tail -5 $(3)/readback/timer_$$*.log; exit 1; }
 
 # Netgen ends with status 0 after most faults, so its output is judged by the check below.
@@ -80,7 +81,8 @@ $(3)/check.txt: $(3)/$(1).gds $(3)/$(1).v $(3)/$(1).lvs.v $(3)/$(1).lef \
 # CONTENTS
 # Names each view with the layout and the commit that it comes from.
 $(3)/contents.txt: $(3)/check.txt $(3)/$(1).views.sdc $(3)/$(1).cells.txt $(3)/$(1).limits.toml \
-		$(foreach mode,func shift,$(3)/$(1).$(mode).sdc) $(foreach corner,$(HANDOFF_CORNERS),$(3)/$(1)_$(corner).spef)
+		$(foreach mode,func shift,$(3)/$(1).$(mode).sdc) $(foreach corner,$(HANDOFF_CORNERS),$(3)/$(1)_$(corner).spef) \
+		$(HANDOFF_INTEGRATION_$(1))
 	{ echo "level $(1)"; \
 	  echo "commit $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD -- || echo ', with uncommitted changes')"; \
 	  echo "layout $(2)/final.odb"; \
@@ -95,6 +97,7 @@ $(3)/contents.txt: $(3)/check.txt $(3)/$(1).views.sdc $(3)/$(1).cells.txt $(3)/$
 	    "" "the SRAMs have typical views only, derated in the constraints" \
 	    "$(1)_{SS,TT,FF}.spef" "extracted parasitics; the kit has one RC corner, so all three are the same" \
 	    "$(1).{func,shift}.sdc" "constraints of each mode" \
+	    $(if $(HANDOFF_INTEGRATION_$(1)),$(1).integration.sdc "chip-level bounds at the reset pins that the timing models cannot hold") \
 	    $(1).limits.toml "limits of the level" \
 	    $(1).cells.txt "cell list with the Vt mix, against the approved list" \
 	    check.txt "pins of every view against the netlist's ports"; \
@@ -123,6 +126,13 @@ $(HANDOFF_SLICE)/epi_slice.cells.txt: $(SLICE_OUT)/final.odb $(DONT_USE) scripts
 
 # TOP
 HANDOFF_BLACK_BOXES_epi_top := $(TOP_MACROS) epi_slice
+
+# The timing models cannot hold the bound of the reset pins, so the chip is given it as
+# constraints of their own.
+HANDOFF_INTEGRATION_epi_top := $(HANDOFF_TOP)/epi_top.integration.sdc
+
+$(HANDOFF_TOP)/epi_top.integration.sdc: constraints/epi_top.integration.sdc
+	$(call handoff_copy,$<)
 
 $(HANDOFF_TOP)/epi_top.views.sdc: $(TOP_SDC)
 	mkdir -p $(@D)
@@ -154,10 +164,11 @@ $(HANDOFF_TOP)/epi_top.cells.txt: $(TOP_OUT)/final.odb $(DONT_USE) scripts/cell_
 
 # The top's abstract is also held to the reserved M7 tracks of the routed layout, and its
 # GDS must hold the slice's own layout.
-HANDOFF_CHECK_epi_top = --def $(TOP_OUT)/final.def --reserved-tracks --gds-block epi_slice
+HANDOFF_CHECK_epi_top = --def $(TOP_OUT)/final.def --reserved-tracks --gds-block epi_slice \
+  --integration-sdc $(HANDOFF_INTEGRATION_epi_top)
 HANDOFF_GDS_NOTE_epi_top := , with the slice's layout
 HANDOFF_LEF_NOTE_epi_top := , every reserved M7 track open
-$(HANDOFF_TOP)/check.txt: $(TOP_OUT)/final.odb scripts/check_floorplan.py
+$(HANDOFF_TOP)/check.txt: $(TOP_OUT)/final.odb scripts/check_floorplan.py $(HANDOFF_INTEGRATION_epi_top)
 $(HANDOFF_TOP)/epi_top.lvs.v: $(SLICE_OUT)/epi_slice.lef $(SLICE_OUT)/epi_slice_TT.lib
 
 $(eval $(call handoff_level,epi_slice,$(SLICE_OUT),$(HANDOFF_SLICE)))
