@@ -68,6 +68,55 @@ Clocks and resets
 * The matrix array's credit count must reset with the block's core reset,
   since the block holds no credit for the array after reset.
 
+Crossings between the clocks
+----------------------------
+
+Every path between ``clk`` and ``reg_clk`` lies inside the block. The
+register port's inputs are captured and its outputs launched by ``reg_clk``
+registers only, and the handshake levels, the held request and the read data
+cross between registers of the block. The top's SDC bounds these paths at
+870 ps with the clock latency ignored and takes them out of hold, and the
+top's sign-off holds them to that. A timing view holds no path between two
+registers, so neither the views nor the chip need anything of these
+exceptions.
+
+The reset pins are the only pins that the views check against both clocks,
+because each enters a synchronizer in both domains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - checks in the views
+     - at the chip
+   * - ``rst_n``
+     - setup against ``clk`` and ``reg_clk``, no hold
+     - ``set_max_delay 870 -ignore_clock_latency``
+   * - ``reg_rst_n``
+     - setup against ``reg_clk`` and ``clk``, no hold
+     - ``set_max_delay 870 -ignore_clock_latency``
+
+The top's SDC gives each reset pin a bound of 870 ps with the clock latency
+ignored and no hold check. The views leave out the hold checks as well, but
+they cannot carry the bound: a Liberty check is a value against a clock pin of the
+cell, with the block's clock insertion delay folded in, and the format has no
+delay bound apart from the clocks. Without the bound, a reset sent from a
+register on one clock is timed against the other clock by the two waveforms
+(-162 ps at ``rst_n`` and -334 ps at ``reg_rst_n`` for resets sent on
+``clk``, on the SS view with clocks of 870 and 5,000 ps, Handoff 1). The chip therefore sets
+``epi_top_instance`` to the block's instance and reads
+``epi_top.integration.sdc``, which holds these lines::
+
+    set_max_delay 870 -ignore_clock_latency -to [get_pins $epi_top_instance/rst_n]
+    set_max_delay 870 -ignore_clock_latency -to [get_pins $epi_top_instance/reg_rst_n]
+
+Each line replaces both clock checks at its pin by a path delay. Note that
+the views' setup values count from the block's clock pins, so at the chip the
+whole reset path, from its source to a synchronizer, may take 870 ps plus the
+block's insertion delay at that synchronizer. The block's part of the path
+is 27 ps from ``rst_n`` and 170 ps from ``reg_rst_n`` at SS. The lines serve
+in shift mode too, whose SDC holds the same bound.
+
 Partners
 --------
 
@@ -123,6 +172,9 @@ into ``build/handoff/<level>/`` and reads each back.
        the same
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``
      - the constraints of each mode
+   * - ``epi_top.integration.sdc``
+     - the chip's bounds on the top's reset pins (under Crossings between the
+       clocks), copied from ``constraints/epi_top.integration.sdc``
    * - ``<level>.limits.toml``, ``<level>.cells.txt``
      - the level's limits and its cell report with the Vt mix and the count
        of instances outside the approved list
@@ -131,13 +183,21 @@ The router loads each LEF with its netlist, the timer each Liberty view,
 Netgen each LVS netlist (with the kit's cell netlists, the SRAMs and the
 slice as black boxes) and KLayout each GDS; ``scripts/check_handoff.py``
 stops the build if a view does not load, if a view's pins differ from the
-netlist's ports or if a reserved M7 track is closed.
-Estimates: the SRAM views are typical only, the top's models leave out the
-clock-to-clock exceptions of the register port, and a model's ``area`` is
-its cells' area, not the outline. The LVS netlists are loaded and their
-pins and instances counted, but only the sign-off compares them with a
-layout, and Netgen takes a black box's pins from its instances, so a
-misnamed SRAM or slice pin is not seen at this step.
+netlist's ports or if a reserved M7 track is closed. The timer also reads
+the top's integration constraints with each Liberty view, and the build
+stops if they name anything but a pin of the view, leave out a pin that the
+view checks against both clocks, or leave a bounded pin without a path
+delay.
+Estimates: the SRAM views are typical only, and a model's ``area`` is its
+cells' area, not the outline. The top's models need nothing of its
+clock-to-clock exceptions and leave out the reset pins' hold checks as its SDC
+does, but they cannot hold the reset pins' bound, which the chip takes from
+``epi_top.integration.sdc``. Measured from the block's clock pins, that bound
+leaves 850 ps to ``reg_rst_n`` and 1,022 ps to ``rst_n`` at SS with ideal
+clocks (Handoff 1). The LVS netlists are loaded and their pins and instances
+counted, but only the sign-off compares them with a layout, and Netgen takes
+a black box's pins from its instances, so a misnamed SRAM or slice pin is not
+seen at this step.
 
 Status
 ------

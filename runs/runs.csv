@@ -57,3 +57,4 @@ route-6/7,2026-12-24,2752c80,epi_top,repair stage,-0.1,-0.1,11.7,,0,,211834.5,94
 route-6/11,2026-12-24,72dc2b9,epi_top,repair stage,4.6,0.0,11.7,,0,,211834.5,94.61,,runs/route-6.rst
 signoff-6,2026-12-24,f246374,epi_slice,sign-off (release),24.9,0.0,13.9,0,0,,34820.5,62.93,,runs/signoff-6.rst
 signoff-6,2026-12-24,f246374,epi_top,sign-off (release),1.7,0.0,11.1,0,0,,211834.5,,,runs/signoff-6.rst
+handoff-1,2026-12-24,35791fd,epi_top,hand-off views,,,,,,,,,,runs/handoff-1.rst
