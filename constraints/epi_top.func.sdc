@@ -28,7 +28,13 @@ set_load 5 [all_outputs]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# The budgets count from the top's own registers. Linked flat, the slices' registers
+# would move the mean, so such a session names the register that the top chose alone.
+if {[info exists ::top_reference_register]} {
+  set outside [list -clock clk -reference_pin [get_pins $::top_reference_register]]
+} else {
+  set outside [at_mean_arrival clk]
+}
 set register_side [at_mean_arrival reg_clk]
 
 # North, matrix array

@@ -35,6 +35,16 @@ set clock_tree [expr {[info exists ::env(FLAT_CLOCK_TREE)] && $::env(FLAT_CLOCK_
 if {$clock_tree} {
   set ::clock_tree_built 1
 }
+# The port budgets count from the register that the top chose alone.
+if {$clock_tree} {
+  require_files {FLAT_REFERENCE}
+  set stream [open $::env(FLAT_REFERENCE)]
+  set ::top_reference_register [string trim [read $stream]]
+  close $stream
+  if {[llength [get_pins -quiet $::top_reference_register]] != 1} {
+    error "reference register $::top_reference_register is not a pin of the flat design"
+  }
+}
 read_sdc $::env(FLAT_SDC)
 if {$clock_tree} {
   set_propagated_clock [all_clocks]

@@ -133,6 +133,7 @@ FLAT_TOP_SPEF_SS ?= $(call spef_of,epi_top,SS)
 FLAT_TOP_SPEF_FF ?= $(call spef_of,epi_top,FF)
 FLAT_SLICE_SPEF_SS ?= $(call spef_of,epi_slice,SS)
 FLAT_SLICE_SPEF_FF ?= $(call spef_of,epi_slice,FF)
+FLAT_REFERENCE ?= $(RESULTS)/epi_top/layout/port_reference.txt
 
 # $(call flat_timing,NAME,CORNER,SDC,TOP_SPEF,SLICE_SPEF)
 # A measured miss passes only where signoff/pending lists it as check:epi_top:flat:CHECK and
@@ -140,7 +141,7 @@ FLAT_SLICE_SPEF_FF ?= $(call spef_of,epi_slice,FF)
 flat_timing = mkdir -p $(FLAT_DIR); rm -f $(FLAT_DIR)/$(1).log; \
 	FLAT_CORNER=$(2) FLAT_REPORT=$(FLAT_DIR)/$(1).rpt FLAT_SDC=$(3) FLAT_TOP_SPEF=$(4) FLAT_SLICE_SPEF=$(5) \
 	FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) FLAT_MARGIN=$(FLAT_MARGIN) \
-	FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) FLAT_THREADS=$(FLAT_THREADS) \
+	FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) FLAT_THREADS=$(FLAT_THREADS) FLAT_REFERENCE=$(FLAT_REFERENCE) \
 	timeout $(CHECK_TIMEOUT_S) env $(LAYOUT_RUN) -log $(FLAT_DIR)/$(1).log scripts/flat_timing.tcl > /dev/null 2>&1; \
 	status=$$?; grep -hE '^(flat |Error)' $(FLAT_DIR)/$(1).log; test $$status -eq 0 || \
 	{ grep -qE '^flat .*, 0 loaded drivers without parasitics .*: FAIL$$' $(FLAT_DIR)/$(1).log && \

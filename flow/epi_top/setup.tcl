@@ -14,9 +14,10 @@ set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THRE
 
 # LAYERS
 set signal_layers M2-M7
-# The clock stays off M4, whose wires are about three times as resistive as M5's:
-# on M4 to M7 the routed tree spread its arrivals over 186 ps against 35 ps estimated.
-set clock_layers M5-M7
+# The clock stays on M6 and M7, which pass over the statistics SRAMs. On M4 to M7 the
+# routed tree spread its arrivals over 186 ps against 35 ps estimated, and on M5 to M7
+# the branch to slice 2 went round SRAM 2 on M5 and reached the slice 75 ps late.
+set clock_layers M6-M7
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set supply_pin_layer M9
@@ -27,6 +28,8 @@ set reserved_track_phase 2
 
 # RC
 set_kit_rc
+# Clock estimates follow the clock's own layers.
+set_wire_rc -clock -layers {M6 M7}
 
 # ROUTING
 set bottom_route_layer M2

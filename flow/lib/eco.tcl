@@ -459,3 +459,10 @@ save_stage $out_dir 6_eco
 write_verilog -remove_cells [concat $decap_cells $fill_cells TAPCELL_ASAP7_75t_R] $out_dir/6_eco.v
 report_stage $out_dir 6_eco
 route_metrics $out_dir 6_eco $out_dir/6_eco_drc.rpt
+
+# REFERENCE REGISTER
+# The register that the port budgets count from, for sessions that link the slices flat.
+set reference [lindex [at_mean_arrival clk] end]
+set stream [open $out_dir/port_reference.txt w]
+puts $stream [get_full_name $reference]
+close $stream
