@@ -494,17 +494,9 @@ Clocks and resets
 
 ``clk`` enters at the middle of the south edge. The top's tree drives the
 four slice clock pins and its own registers, and balances the top's
-interface registers to the slices' insertion delay. ``reg_clk`` enters on the
-east edge and clocks only the register port's own side.
-
-One group of interface registers is clocked apart on purpose. The
-activation copies of slices 2 and 3, which capture ``west_oact_data`` after
-300 to 340 um of the band, and the activation stream's group counter, which
-stands about 300 um from the west pins, hang on a buffer of their own behind
-their leaf of the tree and capture about 35 ps after the other registers of
-that leaf. Their inputs gain that time within the 475 ps budget of the west
-stream, and their outputs, which have more to spare, give it up. A register
-of the group whose input has under 40 ps of hold slack stays on its leaf.
+interface registers to the slices' insertion delay (Clock trees below).
+``reg_clk`` enters on the east edge and clocks only the register port's own
+side.
 
 The register port crosses with a four-phase level handshake. The request
 level goes into ``clk`` through a two-flop synchronizer and the acknowledge
@@ -536,6 +528,81 @@ store, the statistics and exponent units and the core side of the register
 block. The slice's port register, the west port registers and the
 ``reg_clk`` side of the handshake load with plain enables or every cycle,
 because their enables would come straight from ports.
+
+Clock trees
+-----------
+
+Every path across a slice edge or a port is timed with a launch clock on one
+branch of the tree and a capture clock on another, and the 5% derates act on
+both. Each 100 ps of insertion therefore costs about 10 ps on such a path,
+so both trees are built for the least insertion that balances, and skew
+comes second. The scripts find the sinks, the gates and the slice pins by
+query (``flow/<level>/clock.tcl``).
+
+Cells
+~~~~~
+
+The trees use LVT buffers from BUFx4 to BUFx24, with a BUFx24 at the root
+next to the clock pin. The approved list removes every SLVT clock buffer and
+clock gate, and no SLVT buffer stands in for one. At SS an LVT buffer stage
+is about a third faster than an RVT one. On one slice placement the RVT tree
+took 9 levels, 914 buffers and 445 to 457 ps, and the LVT tree 7 levels, 265
+buffers and 259 to 278 ps (Route 7).
+
+Clock gates
+~~~~~~~~~~~
+
+Synthesis gives one clock gate per enable, 77 in the slice and 17 at the
+top, and a gate's registers can spread over the whole level (the table gate
+reaches registers in both logic channels of the slice, 120 um apart). A gate
+is therefore copied once per 30 um square that holds at least 8 of its
+registers, and each copy is placed at the centre of its registers before the
+tree is built. Registers in squares with fewer are kept by the gate's largest
+group. The tree then reaches every gate within about one leaf of its
+registers (78.5 ps before the last one, against 226.5 ps with the gates
+where synthesis left them). A copy has the gate's own clock, enable and test
+enable, so scan and the functional enables see no change.
+
+Slice
+~~~~~
+
+* The clock pin stands at the middle of the south edge, since the top feeds
+  the slice from the band below it and the north edge holds the partial-sum
+  pins. The farthest sinks, at the north ends of the two logic channels,
+  lie about 280 um from the pin.
+* 10,046 flops, 12 SRAM clock pins and the gate copies are the sinks. The
+  builder groups them into leaves of up to 64 pins at a slew aim of
+  37.5 ps at SS, and balances the gated branches against the free ones.
+* The tree routes on M5 and M6. M4 is left out because its extracted
+  resistance is about three times that of M5.
+* The tree is built for an insertion of at most 280 ps at SS with a skew of
+  25 ps of its own (the builder's bound, which the timer reads as about
+  60 ps with derates).
+
+Top
+~~~
+
+* The clock pin stands at the middle of the south edge. The slice clock
+  pins lie at x = 77.5, 237.8, 398.0 and 558.4 um on the band's north edge
+  (y = 97.2 um), up to 340 um from the port, and the top's tree reaches them
+  in four buffer stages.
+* The top's own registers are balanced to the slice pin's arrival plus the
+  slice's insertion from its timing view, so that a path across a slice
+  edge sees only the uncertainty.
+* The tree routes on M6 and M7, which cross over the statistics SRAMs. On
+  M5 the branch to slice 2 went round SRAM 2 and reached the slice 75 ps
+  after the others. The nets of the tree that drive no register (the trunk)
+  have double width and spacing.
+* Target: a mean arrival at the top's registers of at most 450 ps at SS.
+
+One group of interface registers is clocked apart on purpose. The
+activation copies of slices 2 and 3, which capture ``west_oact_data`` after
+300 to 340 um of the band, and the activation stream's group counter, which
+stands about 300 um from the west pins, hang on a buffer of their own behind
+their leaf of the tree and capture about 35 ps after the other registers of
+that leaf. Their inputs gain that time within the 475 ps budget of the west
+stream, and their outputs, which have more to spare, give it up. A register
+of the group whose input has under 40 ps of hold slack stays on its leaf.
 
 Physical plan
 -------------
@@ -579,7 +646,7 @@ Slice
 * The partial-sum pins of lane i lie on the north edge above lane i; every
   other port, ``clk`` at the middle and the eight scan chains in eighths,
   lies on the south edge. Pins are on M5.
-* Signals route on M2 to M6 (the clock on M4 to M6). The grid has M1 and M2
+* Signals route on M2 to M6 (the clock on M5 and M6). The grid has M1 and M2
   rails, M5 straps (0.12 um at 2.7 um) over the rows and SRAMs, joined to the
   SRAMs' M4 pins, and M6 straps (0.288 um at 5.4 um) that are the slice's
   supply pins.
@@ -612,7 +679,7 @@ Top
 * The slice abstract closes M1 to M6 over the whole slice. M5, the pin
   layer, is opened 0.24 um deep along the north and south edges, so that the
   top's wires can land on the pins from outside.
-* Signals route on M2 to M7 (the clock on M4 to M7). The M7 track grid starts
+* Signals route on M2 to M7 (the clock on M6 and M7). The M7 track grid starts
   at x = 0.016 um with a pitch of 0.064 um; every third track (x = 0.144 +
   0.192 k um) carries a routing blockage one wire wide over the full height,
   so the chip's buses own those tracks. The first M7 strap stands on the

@@ -158,5 +158,6 @@ name = [
   "u_west.groups_left[4]$_SDFFE_PP0P_", "u_west.groups_left[5]$_SDFFE_PP0P_", "u_west.groups_left[6]$_SDFFE_PP0P_", "u_west.groups_left[7]$_SDFFE_PP0P_",
   "u_west.groups_left[8]$_SDFFE_PP0P_", "u_west.groups_left[9]$_SDFFE_PP0P_", "u_west.groups_left[10]$_SDFFE_PP0P_", "u_west.groups_left[11]$_SDFFE_PP0P_",
   "u_west.groups_left[12]$_SDFFE_PP0P_", "u_west.groups_left[13]$_SDFFE_PP0P_",
+  "u_west.slice_oact_valid[2]$_SDFF_PP0_", "u_west.slice_oact_valid[3]$_SDFF_PP0_",
 ]
 reason = "activation copies of slices 2 and 3 and the activation stream's group counter, clocked about 35 ps late on purpose so that the west inputs, which cross about 300 um of the band to them, meet their 475 ps budget"

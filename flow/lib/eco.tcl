@@ -201,8 +201,8 @@ dict for {leaf_name sinks} $far {
 puts "clock leaves copied for far registers: $cloned"
 
 # LATE ACTIVATION REGISTERS
-# The activation copies of slices 2 and 3 capture the west inputs after 300 to 340 um of
-# the band, and their inputs missed by up to 20 ps at SS while their outputs into the
+# The activation copies of slices 2 and 3 (data and valid) capture the west inputs after
+# 300 to 340 um of the band, and their inputs missed by up to 20 ps at SS while their outputs into the
 # slices had 44 ps (slice 3) and 123 ps (slice 2) to spare. The stream's group counter
 # (groups_left), which the placement puts 300 um from the west pins, missed by 2 ps on
 # west_oact_valid with 200 ps to spare on its outputs. These registers get a buffer of
@@ -217,6 +217,9 @@ proc late_registers {} {
   }
   for {set bit 0} {$bit < 14} {incr bit} {
     lappend names "u_west.groups_left\[$bit\]\$_SDFFE_PP0P_"
+  }
+  foreach slice {2 3} {
+    lappend names "u_west.slice_oact_valid\[$slice\]\$_SDFF_PP0_"
   }
   return $names
 }
