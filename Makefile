@@ -145,7 +145,7 @@ check-route: $(SLICE_OUT)/final.odb $(TOP_OUT)/final.odb
 ci-layout: synth cells layout-slice layout-views layout-top cells-layout check-floorplan check-route check-bumps
 
 ci-netlist: ci-layout
-	$(MAKE) scan-flush scan-flush-cases equiv equiv-cases flat-timing flat-timing-cases
+	$(MAKE) scan-flush scan-flush-cases equiv equiv-cases flat-timing flat-timing-cases clock-insertion clock-insertion-cases
 
 ci-signoff: ci-layout
 	$(foreach level,$(CI_LEVELS),$(SIGNOFF) run signoff/$(level).toml --only macros,grid --out $(BUILD)/signoff/$(level).layout &&) true
@@ -159,6 +159,6 @@ ci-signoff: ci-layout
 SIGNOFF_FLAGS ?=
 
 signoff: ci-layout
-	$(MAKE) scan-flush equiv flat-timing
+	$(MAKE) scan-flush equiv flat-timing clock-insertion
 	$(SIGNOFF) run signoff/epi_slice.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/epi_top.toml $(SIGNOFF_FLAGS)

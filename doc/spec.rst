@@ -545,7 +545,8 @@ Cells
 The trees use LVT buffers from BUFx4 to BUFx24, with a BUFx24 at the root
 next to the clock pin. The approved list removes every SLVT clock buffer and
 clock gate, and no SLVT buffer stands in for one. At SS an LVT buffer stage
-is about a third faster than an RVT one. On one slice placement the RVT tree
+is about a fifth faster than an RVT one, and the tree needs fewer of them. On
+one slice placement the RVT tree
 took 9 levels, 914 buffers and 445 to 457 ps, and the LVT tree 7 levels, 265
 buffers and 259 to 278 ps (Route 7).
 
@@ -573,11 +574,12 @@ Slice
 * 10,046 flops, 12 SRAM clock pins and the gate copies are the sinks. The
   builder groups them into leaves of up to 64 pins at a slew aim of
   37.5 ps at SS, and balances the gated branches against the free ones.
-* The tree routes on M5 and M6. M4 is left out because its extracted
-  resistance is about three times that of M5.
-* The tree is built for an insertion of at most 280 ps at SS with a skew of
-  25 ps of its own (the builder's bound, which the timer reads as about
-  60 ps with derates).
+* The tree routes on M5 and M6, the layers above the SRAMs' pins, which
+  it can cross.
+* The tree is built for a mean insertion of at most 280 ps at SS and a skew
+  of at most 40 ps, both without derates (the builder's own bound is 25 ps,
+  which the timer reads as about 60 ps with derates). An SRAM clock pin
+  loads a leaf like about 50 flop clock pins.
 
 Top
 ~~~
@@ -593,7 +595,13 @@ Top
   M5 the branch to slice 2 went round SRAM 2 and reached the slice 75 ps
   after the others. The nets of the tree that drive no register (the trunk)
   have double width and spacing.
-* Target: a mean arrival at the top's registers of at most 450 ps at SS.
+* The slice pins are reached in about 170 ps at SS at best (four stages
+  over 340 um), so with the slice's 280 ps bound the top's registers would
+  stand at up to about 465 ps. The target is a mean arrival at the top's
+  registers of at most 450 ps at SS, which needs the slice's measured mean
+  (about 240 ps) rather than its bound. The top's skew bound is 110 ps
+  without derates, which holds the 35 ps of the registers clocked apart
+  below.
 
 One group of interface registers is clocked apart on purpose. The
 activation copies of slices 2 and 3, which capture ``west_oact_data`` after

@@ -187,14 +187,16 @@ flat-timing-cases: $(FLAT_NETLISTS) $(FLAT_DIR)/drop_loaded.spef
 # slice's timing view and of the flat hierarchy, at SS and FF, on the router's
 # extraction and without derates. Each level has one extraction for both corners. A
 # bound (ps) left empty is not checked; the bounds hold for clk, and reg_clk is reported.
+# The bounds are the specification's (Clock trees): the top's skew holds the 35 ps of the
+# registers clocked apart on purpose.
 CLOCK_DIR := $(CHECKS_DIR)/clock
 CLOCK_THREADS ?= 4
-CLOCK_MEAN_MAX_PS_slice_SS ?=
-CLOCK_MEAN_MAX_PS_top_SS ?=
+CLOCK_MEAN_MAX_PS_slice_SS ?= 280
+CLOCK_MEAN_MAX_PS_top_SS ?= 450
 CLOCK_MEAN_MAX_PS_flat_SS ?= 450
-CLOCK_SKEW_MAX_PS_slice_SS ?= 60
-CLOCK_SKEW_MAX_PS_top_SS ?= 80
-CLOCK_SKEW_MAX_PS_flat_SS ?= 100
+CLOCK_SKEW_MAX_PS_slice_SS ?= 40
+CLOCK_SKEW_MAX_PS_top_SS ?= 110
+CLOCK_SKEW_MAX_PS_flat_SS ?= 110
 CLOCK_MEAN_MAX_PS_slice_FF ?=
 CLOCK_MEAN_MAX_PS_top_FF ?=
 CLOCK_MEAN_MAX_PS_flat_FF ?=
