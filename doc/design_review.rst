@@ -271,6 +271,109 @@ the plan before the RTL and floorplan were changed.
      - Floorplan check of the statistics SRAMs' orientation and pin side,
        with failing cases; the placed picture ``doc/epi_top_placed.png``.
 
+Clock trees
+-----------
+
+The clock plan (specification, Clock trees) was reviewed the same way before
+its scripts, against the requirements and the plan alone, with stage delays
+from the kit's tables and Elmore wire delays (about 15 ps of error).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R22
+     - major
+     - The clock plan does not say what the port delays count from. Counted
+       from the clock pin, an output register at a 450 ps insertion leaves
+       about -150 ps on every output.
+     - The budgets count from the mean clock arrival at the registers (the
+       constraints' reference register); the clock section now says so.
+     - The sign-off's slack and port skew at both levels; ``make flat-
+       timing`` (Sign-off 7).
+   * - R23
+     - major
+     - Double width and spacing on M7 trunk wires beside the reserved every-
+       third tracks leave no legal spacing, and a 0.064 um width is off the
+       kit's width list.
+     - None yet. The router keeps the rule only where it fits and writes the
+       rest at the default width; the trunk rule stays for the M6 runs, which
+       put the four slice pins within 19 ps.
+     - The sign-off's DRC of the Route 7 top (Sign-off 7).
+   * - R24
+     - major
+     - A gate copy per 30 um square can drive up to about 450 flops, so a
+       gated branch needs several leaves behind the gate and can exceed the
+       slice's 280 ps bound (291 to 333 ps modelled).
+     - None. The builder adds the leaves behind each copy and balances them;
+       the slice's tree measures a mean of 239.3 ps and a skew of 16.6 ps.
+     - ``make clock-insertion`` (slice bounds 280 ps mean, 40 ps skew at SS),
+       Route 7.
+   * - R25
+     - minor
+     - The 450 ps target does not follow from the slice's 280 ps bound and
+       the top's 170 ps to the slice pins (457 to 465 ps).
+     - The specification derives the target from the slice's measured mean.
+     - ``make clock-insertion``: top's registers 444.7 ps at SS (Route 7).
+   * - R26
+     - major
+     - The top's registers are balanced at SS, but at FF the slice's wire
+       share scales less, so the slice's registers come about 19 ps later and
+       top-to-slice hold can miss by 10 to 20 ps.
+     - None in the plan; hold is repaired at FF on the slice's FF timing view
+       at the top.
+     - ``make flat-timing`` hold at FF, +8.4 ps (Route 7); the sign-off's
+       hold at FF.
+   * - R27
+     - major
+     - Scan shift hold at FF: QN to SI hops between gate copies, into the
+       late group and from the top's last flop into slice 0 can miss by up to
+       20 ps.
+     - The top's flow repairs hold with the scan enable free, and the sign-
+       off times the shift mode at FF.
+     - The sign-off's shift-mode hold at both levels; ``make scan-flush``
+       (Sign-off 7).
+   * - R28
+     - major
+     - A reset of the core alone during a register transfer can repeat the
+       transfer or leave the two sides waiting, and the plan does not give
+       the outcome.
+     - Not changed here. The clock trees do not touch the handshake.
+     - Open; listed in the README.
+   * - R29
+     - minor
+     - 'Every flop resets synchronously' contradicts the holding registers
+       without reset.
+     - Text corrected.
+     - Specification, Clocks and resets.
+   * - R30
+     - minor
+     - Under average wire values the activation copies would meet the west
+       budget without the late leaves, which then cost hold at FF and 35 ps
+       of the slices' input budget.
+     - Kept: on the Route 7 layout the copies of slice 3 miss by 27.0 ps on
+       the late leaves.
+     - Route 7; the sign-off's hold at FF.
+   * - R31
+     - minor
+     - Registers in squares with fewer than 8 join the gate's largest group,
+       which may stand in the other channel 76 um away.
+     - None; the measured skew is within the bound.
+     - ``make clock-insertion`` skew at SS, 16.6 ps for the slice (Route 7).
+   * - R32
+     - minor
+     - The plan said M4 is three times as resistive as M5 and an LVT stage a
+       third faster; the kit gives M4 and M5 nearly equal resistance and LVT
+       about a fifth faster. An SRAM clock pin loads a leaf like about 50
+       flop pins.
+     - Text corrected, and the SRAM load stated.
+     - Specification, Clock trees.
+
 Not covered: the bench runs at LANES = 4 only. At LANES = 3 the design
 elaborates, but a 16-channel west beat does not line up with 12-lane
 blocks, so the stream and the write-back lose channels; no run exercises

@@ -509,7 +509,8 @@ side starts a new transfer only when it sees the other side idle.
 
 Each reset input goes through a two-flop synchronizer in its own domain and
 then a registered distribution, with one stage beside each slice. Every flop
-resets synchronously. Each functional clock gate takes its domain's
+with a reset resets synchronously (the register port's holding registers
+have none). Each functional clock gate takes its domain's
 synchronized reset into its enable, so that flops behind it see the reset.
 The minimum length of each reset is 8 cycles of its clock (interface note).
 
@@ -536,8 +537,10 @@ Every path across a slice edge or a port is timed with a launch clock on one
 branch of the tree and a capture clock on another, and the 5% derates act on
 both. Each 100 ps of insertion therefore costs about 10 ps on such a path,
 so both trees are built for the least insertion that balances, and skew
-comes second. The scripts find the sinks, the gates and the slice pins by
-query (``flow/<level>/clock.tcl``).
+comes second. Port budgets count from the mean clock arrival at the
+registers (Slice port budgets), so the insertion is not part of them, but
+its derated share is. The scripts find the sinks, the gates and the slice
+pins by query (``flow/<level>/clock.tcl``).
 
 Cells
 ~~~~~

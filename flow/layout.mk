@@ -204,7 +204,14 @@ doc/epi_slice_placed.png: $(SLICE_OUT)/2_place.odb flow/lib/picture.tcl
 doc/epi_top_placed.png: $(TOP_OUT)/2_place.odb $(SLICE_OUT)/epi_slice.lef flow/lib/picture.tcl
 	LAYOUT_LEVEL=epi_top LAYOUT_DEF=$(TOP_OUT)/2_place.def LAYOUT_PICTURE=$@ LAYOUT_SLICE_VIEWS=$(SLICE_OUT) $(PICTURE_RUN) flow/lib/picture.tcl
 
-pictures: doc/epi_slice.png doc/epi_top.png doc/epi_slice_placed.png doc/epi_top_placed.png
+# The clock pictures show each level's routed tree alone.
+doc/epi_slice_clock.png: $(SLICE_OUT)/final.odb flow/lib/picture.tcl
+	LAYOUT_LEVEL=epi_slice LAYOUT_DEF=$(SLICE_OUT)/final.def LAYOUT_PICTURE=$@ LAYOUT_CLOCK_ONLY=1 $(PICTURE_RUN) flow/lib/picture.tcl
+
+doc/epi_top_clock.png: $(TOP_OUT)/final.odb $(SLICE_OUT)/epi_slice.lef flow/lib/picture.tcl
+	LAYOUT_LEVEL=epi_top LAYOUT_DEF=$(TOP_OUT)/final.def LAYOUT_PICTURE=$@ LAYOUT_CLOCK_ONLY=1 LAYOUT_SLICE_VIEWS=$(SLICE_OUT) $(PICTURE_RUN) flow/lib/picture.tcl
+
+pictures: doc/epi_slice.png doc/epi_top.png doc/epi_slice_placed.png doc/epi_top_placed.png doc/epi_slice_clock.png doc/epi_top_clock.png
 
 # FLOORPLAN CHECK
 # Judged on the routed layouts, so that the utilization is the routed slice's and the

@@ -178,21 +178,21 @@ router's timer counts from its early arrival (614.8 ps) with 41.3 ps of
 credit. On these outputs the sign-off is therefore 43.1 ps more generous
 than the router's timer on the same layout.
 
-Proposed change
-~~~~~~~~~~~~~~~
+Change
+~~~~~~
 
-The flat check should count the top's port budgets from the register that
-the top's own timing chooses. We propose that ``constraints/epi_top.func.sdc``
-takes the reference register from a variable when one is set, and that
-the flat check sets it to the top-alone choice before reading the
-constraints. A copy of the constraints with ``port_wdata[189]`` as the
-reference gave, on the flat link:
+The top's repair stage now writes the register that its own constraints
+chose (``port_reference.txt`` beside the layout), and the flat check reads
+it and hands it to ``constraints/epi_top.func.sdc``, which then counts the
+port budgets from that register; a session without it keeps choosing the
+register nearest the mean. A copy of the constraints with ``port_wdata[189]``
+as the reference had given, on the flat link of Sign-off 6's layouts:
 
 .. list-table::
    :header-rows: 1
 
    * - flat run
-     - now
+     - before
      - with the top's reference register
    * - setup at SS
      - -38.2 ps (west outputs)
@@ -204,9 +204,11 @@ reference gave, on the flat link:
      - +4.4 ps
      - +9.2 ps
 
-A view of the slice whose clock-tree latency follows the slices' mean
-arrival would also keep the flat mean with the top's registers, but it
-changes the top's tree and so its layout, which we did not try.
+On the Route 7 layout (commit e4bb913 flow, this build) the change as
+committed gives setup at SS -26.3 ps, the same west input path and the same
+slack as the top alone in the router, and hold at FF +8.4 ps, with 0 loaded
+drivers without parasitics (211 without a load). The flat miss is now the
+top's own miss on the west inputs (Route 7); the west outputs pass.
 
 Clock insertion
 ---------------
@@ -281,11 +283,11 @@ and late arrivals on its own extraction. The router's timer on that
 extraction gives 657.0 ps too, so the 5.5 ps against our 651.5 ps is the
 difference between the two extractions.
 
-The bounds are make variables; the specification does not state them yet.
-With the defaults (skew 60 ps at the slice, 80 ps at the top and 100 ps
-flat, flat mean 450 ps, all at SS) the run fails at the top alone (skew
-81.1 ps, 1.1 ps over, set by the group counter) and flat (mean 632.9 ps,
-skew 109.0 ps). ``make clock-insertion-cases`` fails as it must on a slice
+The bounds are now the specification's (Clock trees): at SS a mean of
+280 ps and a skew of 40 ps for the slice, and a mean of 450 ps and a skew of
+110 ps for the top's registers and flat. Release 1.3's layouts fail them at
+the top (mean 651.5 ps) and flat (mean 632.9 ps); Route 7 passes them
+(runs/route-7.rst). ``make clock-insertion-cases`` fails as it must on a slice
 leaf (``clknet_leaf_63_clk``, 31 flops) with its resistance and capacitance
 multiplied by 20 (skew 180.7 ps), on the slice extraction without that leaf's
 net (one clock driver without parasitics) and on ``reg_clk``, which reaches
@@ -294,13 +296,13 @@ no slice register.
 Not run and not checked
 -----------------------
 
-* No layout stage, no sign-off run and no CI run. The clock report is not
-  part of ``make ci``, since it fails on its default bounds today.
+* The figures of release 1.3 above come from its layouts without a new
+  layout stage or sign-off run.
 * Each level has one extraction, so the FF figures use the same resistance
   and capacitance as SS.
-* The proposed change was tried only with a copy of the constraints outside
-  the project, and at FF with the SS reference register. The flat link was
-  not timed in the sign-off's timer.
+* The before-and-after table of the change on Sign-off 6's layouts used a
+  copy of the constraints, and at FF the SS reference register. The flat
+  link was not timed in the sign-off's timer.
 * Port registers are found from one path to each endpoint behind an input
   and 20 paths to each output, so a register that reaches an output only
   on a later path is missed.

@@ -18,5 +18,10 @@ read_def $::env(LAYOUT_DEF)
 # IMAGE
 # Supply nets are left out, so that the cells and macros show. At more than about
 # 0.3 um a pixel the renderer drops the standard cells.
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(LAYOUT_PICTURE)
+set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+# A clock picture shows the tree's nets and cells alone, over the macros.
+if {[info exists ::env(LAYOUT_CLOCK_ONLY)] && $::env(LAYOUT_CLOCK_ONLY)} {
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Reset false} \
+    -display_option {Instances/StdCells/Sequential false} -display_option {Instances/StdCells/Combinational false}
+}
+save_image -resolution 0.25 {*}$options $::env(LAYOUT_PICTURE)
