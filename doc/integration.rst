@@ -59,6 +59,9 @@ Clocks and resets
   other registers of their leaves, for pin timing; the top's sign-off lists
   them as registers clocked apart and holds the rest of the port registers
   to the 43.5 ps window around the mean.
+* The block's clock insertion, the mean arrival at the top's registers at
+  SS without derates, is 651.5 ps in release 1.3 (Flat 1). Main's new clock
+  trees bring it to 444.7 ps (Route 7), but main is not yet a release.
 * ``scan_in[0]`` enters on the west edge just above the band, beside slice
   0's first chain input; the other scan pins stay on the south edge.
 * Both resets are synchronized inside the block. Each must be held low for
@@ -209,3 +212,8 @@ delivered as a signed-off production block. The top's setup at SS passes by
 1.7 ps and its hold by 11.1 ps; the registers clocked apart for pin timing
 are named under Clocks above and in the top's sign-off configuration (270
 listed; in this layout five of the copies stay on their leaf for hold). The README gives each figure with its run and commit.
+
+Later commits on main rebuild both clock trees and also clock the valid bits
+of the slice 2 and 3 copies late (272 listed). The top misses setup at SS
+there (Route 7, Sign-off 7), so integration takes release 1.3 until a
+later release passes.
