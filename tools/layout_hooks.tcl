@@ -5,7 +5,7 @@
 proc tool_options {step} {
   switch $step {
     clock_tree {
-      return {-max_skew 25 -clone_clock_gates}
+      return {-max_skew 25}
     }
     default {
       return {}
