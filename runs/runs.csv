@@ -58,3 +58,11 @@ route-6/11,2026-12-24,72dc2b9,epi_top,repair stage,4.6,0.0,11.7,,0,,211834.5,94.
 signoff-6,2026-12-24,f246374,epi_slice,sign-off (release),24.9,0.0,13.9,0,0,,34820.5,62.93,,runs/signoff-6.rst
 signoff-6,2026-12-24,f246374,epi_top,sign-off (release),1.7,0.0,11.1,0,0,,211834.5,,,runs/signoff-6.rst
 handoff-1,2026-12-24,35791fd,epi_top,hand-off views,,,,,,,,,,runs/handoff-1.rst
+route-7/0,2026-12-24,1aa7074,epi_top,repair stage,-31.0,-558.5,3.1,,0,,211834.5,94.61,251948,runs/route-7.rst
+route-7/1,2026-12-24,1aa7074,epi_top,repair stage,-10.6,-18.6,4.2,,0,,211834.5,94.61,250233,runs/route-7.rst
+route-7/2,2026-12-24,8730fdc,epi_top,repair stage,-74.5,-451.4,10.3,,0,,211834.5,94.61,248464,runs/route-7.rst
+route-7/3,2026-12-24,322c16b,epi_top,repair stage,-26.3,-267.9,10.3,,0,,211834.5,94.61,248528,runs/route-7.rst
+route-7/4,2026-12-24,322c16b,epi_top,repair stage,-13.7,-142.7,10.8,,0,,211834.5,94.61,250078,runs/route-7.rst
+route-7/5,2026-12-24,322c16b,epi_top,repair stage,-43.5,-740.8,2.5,,0,,211834.5,94.61,249686,runs/route-7.rst
+route-7/3,2026-12-24,322c16b,epi_slice,route,15.9,0.0,8.4,,0,,34820.5,97.01,137185,runs/route-7.rst
+flat-1,2026-12-24,e4bb913,epi_top,flat timing,-26.3,,8.4,,,,,,,runs/flat-1.rst

@@ -1,8 +1,3 @@
-# CLOCK GATES
-# Copies by region are placed before the tree, so that the tree treats each as a sink.
-split_clock_gates 30 8
-detailed_placement
-
 # CLOCK TREE
 set_routing_layers -signal $signal_layers -clock $clock_layers
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
