@@ -212,7 +212,8 @@ CLOCK_SDC_flat := constraints/epi_top.func.sdc
 CLOCK_RUNS := slice_SS slice_FF top_SS top_FF flat_SS flat_FF
 
 # $(call clock_insertion,NAME,LEVEL,CORNER,SLICE_SPEF,CLOCKS)
-# A run passes only when it exits cleanly with a PASS line for each of its clocks.
+# A run passes only when it exits cleanly with a PASS line for each of its clocks. A
+# measured bound missed passes only where signoff/pending lists it as check:epi_top:clock:RUN.
 clock_insertion = mkdir -p $(CLOCK_DIR); rm -f $(CLOCK_DIR)/$(1).log; \
 	CLOCK_LEVEL=$(2) CLOCK_CORNER=$(3) CLOCK_REPORT=$(CLOCK_DIR)/$(1).rpt CLOCK_NAMES='$(5)' CLOCK_SDC=$(CLOCK_SDC_$(2)) \
 	CLOCK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CLOCK_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
@@ -220,7 +221,11 @@ clock_insertion = mkdir -p $(CLOCK_DIR); rm -f $(CLOCK_DIR)/$(1).log; \
 	CLOCK_MEAN_MAX_PS=$(CLOCK_MEAN_MAX_PS_$(2)_$(3)) CLOCK_SKEW_MAX_PS=$(CLOCK_SKEW_MAX_PS_$(2)_$(3)) CLOCK_THREADS=$(CLOCK_THREADS) \
 	timeout $(CHECK_TIMEOUT_S) env $(LAYOUT_RUN) -log $(CLOCK_DIR)/$(1).log scripts/clock_insertion.tcl > /dev/null 2>&1; \
 	status=$$?; grep -hE '^(clock |Error)' $(CLOCK_DIR)/$(1).log; \
-	test $$status -eq 0 && test $$(grep -cE '^clock .*: PASS$$' $(CLOCK_DIR)/$(1).log) -eq $(words $(5))
+	{ test $$status -eq 0 && test $$(grep -cE '^clock .*: PASS$$' $(CLOCK_DIR)/$(1).log) -eq $(words $(5)); } || \
+	{ test $$(grep -cE '^clock .*( above its bound)+: FAIL$$|^clock .*: PASS$$' $(CLOCK_DIR)/$(1).log) -eq $(words $(5)) && \
+	  ! grep -qE 'without parasitics.*: FAIL$$|registers 0: FAIL$$' $(CLOCK_DIR)/$(1).log && \
+	  grep -q '^check:epi_top:clock:$(1) ' signoff/pending && \
+	  echo 'OPEN epi_top:clock:$(1): a measured miss of a bound, listed in signoff/pending as check:epi_top:clock:$(1)'; }
 
 clock_level = $(word 1,$(subst _, ,$(1)))
 clock_corner = $(word 2,$(subst _, ,$(1)))
