@@ -310,8 +310,9 @@ from the kit's tables and Elmore wire delays (about 15 ps of error).
      - A gate copy per 30 um square can drive up to about 450 flops, so a
        gated branch needs several leaves behind the gate and can exceed the
        slice's 280 ps bound (291 to 333 ps modelled).
-     - None. The builder adds the leaves behind each copy and balances them;
-       the slice's tree measures a mean of 239.3 ps and a skew of 16.6 ps.
+     - The copies were dropped, because the equivalence checks found no
+       partner for the flops behind them; the slice's tree measures a mean
+       of 250.5 ps and a skew of 16.7 ps.
      - ``make clock-insertion`` (slice bounds 280 ps mean, 40 ps skew at SS),
        Route 7.
    * - R25
@@ -319,7 +320,8 @@ from the kit's tables and Elmore wire delays (about 15 ps of error).
      - The 450 ps target does not follow from the slice's 280 ps bound and
        the top's 170 ps to the slice pins (457 to 465 ps).
      - The specification derives the target from the slice's measured mean.
-     - ``make clock-insertion``: top's registers 444.7 ps at SS (Route 7).
+     - ``make clock-insertion``: top's registers 461.3 ps at SS (Route 7),
+       listed as a miss in ``signoff/pending``.
    * - R26
      - major
      - The top's registers are balanced at SS, but at FF the slice's wire
@@ -327,8 +329,8 @@ from the kit's tables and Elmore wire delays (about 15 ps of error).
        top-to-slice hold can miss by 10 to 20 ps.
      - None in the plan; hold is repaired at FF on the slice's FF timing view
        at the top.
-     - ``make flat-timing`` hold at FF, +8.4 ps (Route 7); the sign-off's
-       hold at FF.
+     - ``make flat-timing`` hold at FF, +10.5 ps (+23.8 ps across the
+       slice edges, Route 7); the sign-off's hold at FF.
    * - R27
      - major
      - Scan shift hold at FF: QN to SI hops between gate copies, into the
@@ -343,8 +345,12 @@ from the kit's tables and Elmore wire delays (about 15 ps of error).
      - A reset of the core alone during a register transfer can repeat the
        transfer or leave the two sides waiting, and the plan does not give
        the outcome.
-     - Not changed here. The clock trees do not touch the handshake.
-     - Open; listed in the README.
+     - None needed. The interface note gives the outcome in each phase (a
+       core reset after the access and before the acknowledge makes the
+       access again, with one ``reg_ack``); the review had the
+       specification only.
+     - Bench run ``test=resets``, which resets each domain across every
+       phase of a register transfer.
    * - R29
      - minor
      - 'Every flop resets synchronously' contradicts the holding registers
@@ -356,15 +362,15 @@ from the kit's tables and Elmore wire delays (about 15 ps of error).
      - Under average wire values the activation copies would meet the west
        budget without the late leaves, which then cost hold at FF and 35 ps
        of the slices' input budget.
-     - Kept: on the Route 7 layout the copies of slice 3 miss by 27.0 ps on
-       the late leaves.
+     - Kept: on a Route 7 layout the copies of slice 3 missed by 27.0 ps
+       even on the late leaves.
      - Route 7; the sign-off's hold at FF.
    * - R31
      - minor
      - Registers in squares with fewer than 8 join the gate's largest group,
        which may stand in the other channel 76 um away.
-     - None; the measured skew is within the bound.
-     - ``make clock-insertion`` skew at SS, 16.6 ps for the slice (Route 7).
+     - Moot once the copies were dropped.
+     - ``make clock-insertion`` skew at SS, 16.7 ps for the slice (Route 7).
    * - R32
      - minor
      - The plan said M4 is three times as resistive as M5 and an LVT stage a

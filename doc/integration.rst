@@ -61,7 +61,8 @@ Clocks and resets
   to the 43.5 ps window around the mean.
 * The block's clock insertion, the mean arrival at the top's registers at
   SS without derates, is 651.5 ps in release 1.3 (Flat 1). Main's new clock
-  trees bring it to 444.7 ps (Route 7), but main is not yet a release.
+  trees bring it to 461.3 ps (Route 7, layout 6), but main is not yet a
+  release.
 * ``scan_in[0]`` enters on the west edge just above the band, beside slice
   0's first chain input; the other scan pins stay on the south edge.
 * Both resets are synchronized inside the block. Each must be held low for
@@ -214,6 +215,5 @@ are named under Clocks above and in the top's sign-off configuration (270
 listed; in this layout five of the copies stay on their leaf for hold). The README gives each figure with its run and commit.
 
 Later commits on main rebuild both clock trees and also clock the valid bits
-of the slice 2 and 3 copies late (272 listed). The top misses setup at SS
-there (Route 7, Sign-off 7), so integration takes release 1.3 until a
-later release passes.
+of the slice 2 and 3 copies late (272 listed). Until their sign-off passes
+at both levels (Sign-off 8), integration takes release 1.3.

@@ -557,15 +557,13 @@ Clock gates
 ~~~~~~~~~~~
 
 Synthesis gives one clock gate per enable, 77 in the slice and 17 at the
-top, and a gate's registers can spread over the whole level (the table gate
-reaches registers in both logic channels of the slice, 120 um apart). A gate
-is therefore copied once per 30 um square that holds at least 8 of its
-registers, and each copy is placed at the centre of its registers before the
-tree is built. Registers in squares with fewer are kept by the gate's largest
-group. The tree then reaches every gate within about one leaf of its
-registers (78.5 ps before the last one, against 226.5 ps with the gates
-where synthesis left them). A copy has the gate's own clock, enable and test
-enable, so scan and the functional enables see no change.
+top. The gates stay where placement puts them, next to their enables'
+logic, and the builder balances each gated branch against the free ones.
+The slice's tree reaches a gate up to 152.8 ps before the last register
+behind it. Gates copied once per 30 um square of their registers cut that
+to 78.5 ps and the slice's insertion by about 10 ps (Route 7), but the
+equivalence checks then found no partner for the 9,227 flops behind the
+copies, so the gates are not copied.
 
 Slice
 ~~~~~
@@ -574,7 +572,7 @@ Slice
   the slice from the band below it and the north edge holds the partial-sum
   pins. The farthest sinks, at the north ends of the two logic channels,
   lie about 280 um from the pin.
-* 10,046 flops, 12 SRAM clock pins and the gate copies are the sinks. The
+* 10,046 flops, 12 SRAM clock pins and the 77 gates are the sinks. The
   builder groups them into leaves of up to 64 pins at a slew aim of
   37.5 ps at SS, and balances the gated branches against the free ones.
 * The tree routes on M5 and M6, the layers above the SRAMs' pins, which
@@ -602,7 +600,7 @@ Top
   over 340 um), so with the slice's 280 ps bound the top's registers would
   stand at up to about 465 ps. The target is a mean arrival at the top's
   registers of at most 450 ps at SS, which needs the slice's measured mean
-  (about 240 ps) rather than its bound. The top's skew bound is 110 ps
+  (about 250 ps) rather than its bound. The top's skew bound is 110 ps
   without derates, which holds the 35 ps of the registers clocked apart
   below.
 

@@ -57,9 +57,14 @@ estimate at SS.
      - 281.4 to 298.5, 293.7 to 310.4
      - 313, 420
 
-Trial 8 is the flow now. Its tree reaches a gate 78.5 ps before the last
-register behind it. Routed (commit e4bb913 flow) the slice gives setup
-+15.9 ps and hold +8.4 ps in the router.
+Trial 8's tree reaches a gate 78.5 ps before the last register behind it.
+Routed (commit e4bb913 flow) that slice gave setup +15.9 ps and hold
++8.4 ps in the router. The copies were then dropped, because the
+equivalence checks found no partner for the 9,227 flops behind them and the
+sign-off's netlist reader refused a copy that shared its name with its
+clock net (Sign-off 7). The flow is now trial 1 (commit 67f47d6): 265.1 to
+281.8 ps at the clock stage, 534 clock buffers, a gate reached 152.8 ps
+before its last register, and routed setup +11.5 ps and hold +10.1 ps.
 
 Top tree
 --------
@@ -109,21 +114,25 @@ are setup, TNS and hold after the repair stage.
        west edge
      - -43.5, -740.8, +2.5 ps
      -
+   * - 6
+     - 3 without clock gate copies at either level (commit 67f47d6)
+     - +6.0, 0, +10.5 ps
+     - 200.2 ps mean, without derates
 
 In layouts 0 and 1 the branch to slice 2 went round SRAM 2 on M5: the net
 from ``clkbuf_3_1__f_clk`` to the slice's leaf ran 213 um (3.9 kOhm,
 31 fF) and left a slew of 190 ps at the leaf's input. On M6 and M7 the
-four pins lie within 19 ps. Layout 3 is the flow of commit e4bb913.
+four pins lie within 19 ps. Layout 6 is the flow of commit 1773d39.
 
 The sign-off's timing on layout 2 (``signoff run signoff/epi_top.toml
 --only slack``) gave setup -83.3 ps at SS (45 endpoints, 0.68 ns in all)
 and hold +5.7 ps, the worst path ``west_oact_valid`` to
 ``u_west.slice_oact_valid[3]``, as the router's.
 
-Where the top misses
+Where the top missed
 --------------------
 
-Every layout misses on the west inputs. On layout 3 the router gives::
+Layouts 0 to 5 miss on the west inputs. On layout 3 the router gives::
 
     -27.5  u_west.slice_oact_valid[3]/D  <- west_oact_valid
     -27.0  u_west.slice_oact_data[...]/D <- west_oact_data[...]   (23 ends)
@@ -136,66 +145,82 @@ by about 9 ps wherever the copies stand, and a later clock or another place
 only moves the miss between them. The copies of slice 2 have +0.4 and
 +20.2 ps. Layout 5 tried the other lever, a place further west for the one
 register with room on its output, and the new placement came out worse
-everywhere else. Closing these paths needs a faster path from the west pins
-to slice 3 (a second register stage or a shorter route), which is a change
-of the design, not of the tree. The setup rows stay in ``signoff/pending``.
+everywhere else. Layout 6, a new draw without the gate copies, closes them
+at +6.0 ps; the two cycles of slice 3's copies have little to spare in any
+draw, so a faster path from the west pins to slice 3 (a second register
+stage or a shorter route) would be the change that ends the dependence on
+the draw.
 
 Clock insertion
 ---------------
 
-``make clock-insertion`` on layout 3, without derates, against release 1.3
-(Flat 1):
+``make clock-insertion`` without derates, against release 1.3 (Flat 1).
+Layout 3 had the gate copies; layout 6 is the flow now.
 
 .. list-table::
    :header-rows: 1
 
    * - level, corner
      - release 1.3 mean, skew (ps)
-     - Route 7 mean, skew (ps)
+     - layout 3 mean, skew (ps)
+     - layout 6 mean, skew (ps)
    * - slice alone, SS
      - 406.3, 22.4
      - 239.3, 16.6
+     - 250.5, 16.7
    * - slice alone, FF
      - 223.8, 14.9
      - 155.1, 15.6
+     - 157.3, 19.6
    * - top's registers, SS
      - 651.5, 81.1
      - 444.7, 92.8
+     - 461.3, 113.3
    * - top's registers, FF
      - 348.0, 70.0
      - 280.6, 78.2
+     - 292.0, 98.0
    * - flat, SS
      - 632.9, 109.0
      - 434.6, 100.3
+     - 448.3, 128.6
    * - flat, FF
      - 349.4, 74.7
      - 281.5, 78.2
+     - 288.3, 105.6
 
-The slices' clock pins are reached at 195.2 ps (SS) and 127.9 ps (FF) in
-the top alone. In the flat link the top's registers and the slices' lie
-13 ps apart at SS (444.7 and 431.7 ps). The top's skew holds the registers
-clocked apart on purpose.
+On layout 6 the slices' clock pins are reached at 200.2 ps (SS) and
+132.5 ps (FF). The top's registers miss the 450 ps aimed at by 11.3 ps and
+the 110 ps skew bound by 3.3 ps, and the flat skew misses by 18.6 ps; the
+latest registers are the ones clocked apart on purpose. These stay in
+``signoff/pending``. Flat timing on layout 6 passes: setup +6.0 ps at SS
+(+17.5 ps across the slice edges) and hold +10.5 ps at FF (+23.8 ps).
 
 .. list-table::
    :header-rows: 1
 
    * - cells
      - release 1.3 slice, top
-     - Route 7 slice, top
+     - layout 3 slice, top
+     - layout 6 slice, top
    * - clock buffers
      - 914, 611
      - 282, 465
+     - 534, 647
    * - hold buffers
      - 10,421, 14,883
      - 7,488, 9,626
-   * - clock gates (with copies)
+     - 7,827, 12,063
+   * - clock gates
      - 77, 17
-     - 189, 112
+     - 189, 112 (with copies)
+     - 77, 17
 
 Not run
 -------
 
 * Sign-off on layouts 0, 1 and 3 to 5; only layout 2's slack was run.
+  Layout 6's sign-off is Sign-off 8.
 * DRC of the double-width trunk on M7 beside the reserved tracks: the
   router reports no marker, but keeps the rule only where it fits and
   writes the rest at the default width (``TAPER``); the full sign-off of
