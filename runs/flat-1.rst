@@ -204,11 +204,12 @@ as the reference had given, on the flat link of Sign-off 6's layouts:
      - +4.4 ps
      - +9.2 ps
 
-On the Route 7 layout (commit e4bb913 flow, this build) the change as
-committed gives setup at SS -26.3 ps, the same west input path and the same
-slack as the top alone in the router, and hold at FF +8.4 ps, with 0 loaded
-drivers without parasitics (211 without a load). The flat miss is now the
-top's own miss on the west inputs (Route 7); the west outputs pass.
+On the Route 7 layouts the change as committed gives, with the gate copies
+(layout 3, commit e4bb913), setup at SS -26.3 ps, the same west input path
+and slack as the top alone in the router, and hold at FF +8.4 ps; without
+them (layout 6, commit 1773d39) setup +6.0 ps (+17.5 ps across the slice
+edges) and hold +10.5 ps (+23.8 ps), both passing, with 0 loaded drivers
+without parasitics (238 without a load). The west outputs pass in both.
 
 Clock insertion
 ---------------
