@@ -446,10 +446,10 @@ puts "gates given their SLVT twin: $swapped; kept for hold: $kept"
 # ROUTED REPAIR
 # The paths left short are repaired in rounds on the routed layout, each one routed and
 # extracted again, where the router has such a loop (the tool folder's hook file). The
-# sign-off's setup read 2.6 ps under the router's on the Route 5 layout, so the loop aims
-# 10 ps over.
+# sign-off's setup read 2.6 ps under the router's on the Route 5 layout and 10.0 ps under
+# it on Route 7's layout 6, so the loop aims 20 ps over.
 tool_settings eco
-tool_routed_repair 10 $hold_margin [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+tool_routed_repair 20 $hold_margin [list -ext_model_file $platform_dir/rcx_patterns.rules] \
   [list -bottom_routing_layer $bottom_route_layer -top_routing_layer $top_route_layer]
 check_placement
 drt::check_drc -output_file $out_dir/6_eco_drc.rpt
