@@ -61,7 +61,7 @@ Clocks and resets
   to the 43.5 ps window around the mean.
 * The block's clock insertion, the mean arrival at the top's registers at
   SS without derates, is 651.5 ps in release 1.3 (Flat 1). Main's new clock
-  trees bring it to 461.3 ps (Route 7, layout 6), but main is not yet a
+  trees bring it to 461.9 ps (Route 7, layout 7), but main is not yet a
   release.
 * ``scan_in[0]`` enters on the west edge just above the band, beside slice
   0's first chain input; the other scan pins stay on the south edge.

@@ -118,11 +118,16 @@ are setup, TNS and hold after the repair stage.
      - 3 without clock gate copies at either level (commit 67f47d6)
      - +6.0, 0, +10.5 ps
      - 200.2 ps mean, without derates
+   * - 7
+     - 6 with the repair stage aiming 20 ps over in place of 10 (commit
+       bcdb27a)
+     - +12.0, 0, +10.5 ps
+     - 200.5 ps mean, without derates
 
 In layouts 0 and 1 the branch to slice 2 went round SRAM 2 on M5: the net
 from ``clkbuf_3_1__f_clk`` to the slice's leaf ran 213 um (3.9 kOhm,
 31 fF) and left a slew of 190 ps at the leaf's input. On M6 and M7 the
-four pins lie within 19 ps. Layout 6 is the flow of commit 1773d39.
+four pins lie within 19 ps. Layout 7 is the flow of commit bcdb27a.
 
 The sign-off's timing on layout 2 (``signoff run signoff/epi_top.toml
 --only slack``) gave setup -83.3 ps at SS (45 endpoints, 0.68 ns in all)
@@ -149,7 +154,12 @@ everywhere else. Layout 6, a new draw without the gate copies, closes them
 at +6.0 ps; the two cycles of slice 3's copies have little to spare in any
 draw, so a faster path from the west pins to slice 3 (a second register
 stage or a shorter route) would be the change that ends the dependence on
-the draw.
+the draw. The sign-off read layout 6 at -4.0 ps (4 ends), 10.0 ps under the
+router, so layout 7's repair stage aims 20 ps over: +12.0 ps in the router
+and +5.8 ps (hold +6.4 ps) in the sign-off's slack (Sign-off 8). On layout
+7 the clock report gives the top's registers 461.9 ps and 111.1 ps of skew
+at SS, flat 448.6 ps and 126.6 ps, and flat timing +11.5 ps at SS (+16.8 ps
+across the slice edges) and +10.5 ps at FF.
 
 Clock insertion
 ---------------
@@ -220,7 +230,7 @@ Not run
 -------
 
 * Sign-off on layouts 0, 1 and 3 to 5; only layout 2's slack was run.
-  Layout 6's sign-off is Sign-off 8.
+  Layouts 6 and 7 are Sign-off 8's.
 * DRC of the double-width trunk on M7 beside the reserved tracks: the
   router reports no marker, but keeps the rule only where it fits and
   writes the rest at the default width (``TAPER``); the full sign-off of

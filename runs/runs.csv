@@ -66,3 +66,8 @@ route-7/4,2026-12-24,322c16b,epi_top,repair stage,-13.7,-142.7,10.8,,0,,211834.5
 route-7/5,2026-12-24,322c16b,epi_top,repair stage,-43.5,-740.8,2.5,,0,,211834.5,94.61,249686,runs/route-7.rst
 route-7/3,2026-12-24,322c16b,epi_slice,route,15.9,0.0,8.4,,0,,34820.5,97.01,137185,runs/route-7.rst
 flat-1,2026-12-24,e4bb913,epi_top,flat timing,-26.3,,8.4,,,,,,,runs/flat-1.rst
+route-7/6,2026-12-24,1773d39,epi_top,repair stage,6.0,0.0,10.5,,0,,211834.5,94.61,250116,runs/route-7.rst
+route-7/6,2026-12-24,1773d39,epi_slice,route,11.5,0.0,10.1,,0,,34820.5,97.01,138527,runs/route-7.rst
+route-7/7,2026-12-24,bcdb27a,epi_top,repair stage,12.0,0.0,10.5,,0,,211834.5,94.61,250129,runs/route-7.rst
+signoff-8,2026-12-24,1773d39,epi_slice,sign-off,15.5,0.0,11.0,0,,,34820.5,,,runs/signoff-8.rst
+signoff-8,2026-12-24,bcdb27a,epi_top,sign-off slack,5.8,0.0,6.4,,,,211834.5,,,runs/signoff-8.rst
