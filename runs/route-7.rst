@@ -123,11 +123,16 @@ are setup, TNS and hold after the repair stage.
        bcdb27a)
      - +12.0, 0, +10.5 ps
      - 200.5 ps mean, without derates
+   * - 8
+     - 7 with far clock leaves copied whatever the distance of their input
+       net (commit 2012c5d)
+     - +9.9, 0, +10.4 ps
+     -
 
 In layouts 0 and 1 the branch to slice 2 went round SRAM 2 on M5: the net
 from ``clkbuf_3_1__f_clk`` to the slice's leaf ran 213 um (3.9 kOhm,
 31 fF) and left a slew of 190 ps at the leaf's input. On M6 and M7 the
-four pins lie within 19 ps. Layout 7 is the flow of commit bcdb27a.
+four pins lie within 19 ps. Layout 8 is the flow of commit 2012c5d.
 
 The sign-off's timing on layout 2 (``signoff run signoff/epi_top.toml
 --only slack``) gave setup -83.3 ps at SS (45 endpoints, 0.68 ns in all)
