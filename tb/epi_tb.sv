@@ -10,6 +10,7 @@ module epi_tb;
   localparam int ACT_BEATS = TOKENS_PER_GROUP + 1;
   localparam int SEXP_RING = 1024;
   localparam int STALL_LIMIT = 20000;
+  localparam int WIDEST = TOTAL_LANES * 256 < MAX_COLUMNS ? TOTAL_LANES * 256 : MAX_COLUMNS;
 
   // PORTS
   logic clk = 1'b0;
@@ -118,6 +119,7 @@ module epi_tb;
   longint progress = 0;
   int errors = 0;
   string test_name = "small";
+  string case_dir = "tests/cases";
 
   string last_message = "";
 
@@ -156,6 +158,7 @@ module epi_tb;
   bit start_issued = 1'b0;
   bit tables_closed = 1'b0;
   bit tables_held_open = 1'b0;
+  string refused_setting = "";              // the setting that must make the start fail
   realtime core_fall_time = 0.0;
   bit release_stray = 1'b0;
   bit release_tables = 1'b0;
@@ -245,9 +248,18 @@ module epi_tb;
   logic [127:0] olo_mem [0:1023];
   logic [127:0] sexp_load [0:SEXP_RING-1];
   logic [127:0] sexp_mem [0:SEXP_RING-1];
+  int sexp_beat [0:SEXP_RING-1];            // beat within its layer's stream
   logic [47:0] stat_mem [0:255];
   logic [79:0] peek_mem [0:127];
   logic [143:0] early_mem [0:15];
+
+  // A case file that cannot be opened ends the run, since $readmemh would leave the memory unknown.
+  task automatic need_file(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) hang($sformatf("cannot open %s", path));
+    $fclose(handle);
+  endtask
 
   int layer_n = 0;
   int layer_tokens = 0;
@@ -269,7 +281,8 @@ module epi_tb;
 
   task automatic load_case(string name, int layer);
     string base;
-    base = $sformatf("tests/cases/%s/layer%0d_", name, layer);
+    base = $sformatf("%s/%s/layer%0d_", case_dir, name, layer);
+    need_file({base, "cfg.hex"});
     $readmemh({base, "cfg.hex"}, cfg_mem);
     layer_n = cfg_mem[0];
     layer_tokens = cfg_mem[1];
@@ -286,7 +299,10 @@ module epi_tb;
     sexp_count = cfg_mem[12];
     stat_count = cfg_mem[13];
     layer_beats = res_count;
-    beats_per_group = layer_n / 4;
+    beats_per_group = 4 * layer_n / TOTAL_LANES;
+    if (layer_n % (2 * TOTAL_LANES) != 0 || layer_n > WIDEST || res_count != layer_tokens * layer_n / TOTAL_LANES)
+      hang($sformatf("case %s layer %0d: N = %0d with %0d result beats is not a layer of %0d lanes", name, layer,
+                     layer_n, res_count, TOTAL_LANES));
     if (tbl_count > 0) $readmemh({base, "tbl.hex"}, tbl_mem);
     if (act_count > 0) $readmemh({base, "act.hex"}, act_mem);
     if (psum_from_file == 1) $readmemh({base, "psum.hex"}, psum_mem);
@@ -294,7 +310,10 @@ module epi_tb;
     if (olo_count > 0) $readmemh({base, "olo.hex"}, olo_mem);
     if (stat_count > 0) $readmemh({base, "stat.hex"}, stat_mem);
     if (sexp_count > 0) $readmemh({base, "sexp.hex"}, sexp_load);
-    for (int i = 0; i < sexp_count; i++) sexp_mem[(sexp_planned + i) % SEXP_RING] = sexp_load[i];
+    for (int i = 0; i < sexp_count; i++) begin
+      sexp_mem[(sexp_planned + i) % SEXP_RING] = sexp_load[i];
+      sexp_beat[(sexp_planned + i) % SEXP_RING] = i;
+    end
     sexp_planned_next = sexp_planned + sexp_count;
   endtask
 
@@ -350,6 +369,21 @@ module epi_tb;
       fail("exponent beat with unknown data");
   endfunction
 
+  // FIRST WRONG FIELD
+  function automatic int first_wrong(logic [127:0] seen, logic [127:0] expected, int width, int fields);
+    for (int i = 0; i < fields; i++)
+      if (((seen >> (width * i)) & ((128'd1 << width) - 1)) !== ((expected >> (width * i)) & ((128'd1 << width) - 1)))
+        return i;
+    return -1;
+  endfunction
+
+  function automatic string result_field(logic [143:0] seen, logic [143:0] expected, int block);
+    int lane;
+    lane = first_wrong(seen[127:0], expected[127:0], 8, TOTAL_LANES);
+    if (lane >= 0) return $sformatf("first wrong channel %0d (lane %0d)", TOTAL_LANES * block + lane, lane);
+    return "scale";
+  endfunction
+
   function automatic void watch_south();
     logic [143:0] expected;
     logic [143:0] seen;
@@ -365,13 +399,13 @@ module epi_tb;
         fail($sformatf("unexpected result beat %0h scale %0h", south_result_data, south_scale));
       end else begin
         expected = res_mem[res_idx];
-        seen = {south_scale, south_result_data};
+        seen = {south_scale, 128'(south_result_data)};
         if (seen !== expected) begin
           group = res_idx / beats_per_group;
           place = res_idx % beats_per_group;
-          fail($sformatf("result beat %0d (group %0d block %0d token %0d): scale %h data %h, expected scale %h data %h",
-                         res_idx, group, place / 4, place % 4, seen[143:128], seen[127:0],
-                         expected[143:128], expected[127:0]));
+          fail($sformatf("result beat %0d (group %0d block %0d token %0d), %s: scale %h data %h, expected scale %h data %h",
+                         res_idx, group, place / 4, place % 4, result_field(seen, expected, place / 4),
+                         seen[143:128], seen[127:0], expected[143:128], expected[127:0]));
         end
         if (res_idx == 0) first_res_cycle = cycle;
         last_res_cycle = cycle;
@@ -384,8 +418,9 @@ module epi_tb;
         fail($sformatf("unexpected outlier beat %h", south_outlier_data));
       end else begin
         if (south_outlier_data !== olo_mem[olo_idx])
-          fail($sformatf("outlier beat %0d (group %0d token %0d): %h, expected %h", olo_idx, olo_idx / 4,
-                         olo_idx % 4, south_outlier_data, olo_mem[olo_idx]));
+          fail($sformatf("outlier beat %0d (group %0d token %0d), first wrong position %0d: %h, expected %h", olo_idx,
+                         olo_idx / 4, olo_idx % 4, first_wrong(south_outlier_data, olo_mem[olo_idx], 16, 8),
+                         south_outlier_data, olo_mem[olo_idx]));
         if (res_idx < (olo_idx / 4 + 1) * beats_per_group)
           fail($sformatf("outlier beat %0d before the last result beat of its group", olo_idx));
         olo_idx++;
@@ -406,7 +441,9 @@ module epi_tb;
           fail($sformatf("unexpected exponent beat %h", west_sexp_data));
         end else begin
           if (west_sexp_data !== sexp_mem[sexp_idx % SEXP_RING])
-            fail($sformatf("exponent beat %0d: %h, expected %h", sexp_idx, west_sexp_data,
+            fail($sformatf("exponent beat %0d (beat %0d of its layer), first wrong channel %0d: %h, expected %h", sexp_idx,
+                           sexp_beat[sexp_idx % SEXP_RING], 16 * sexp_beat[sexp_idx % SEXP_RING]
+                           + first_wrong(west_sexp_data, sexp_mem[sexp_idx % SEXP_RING], 8, 16), west_sexp_data,
                            sexp_mem[sexp_idx % SEXP_RING]));
           sexp_idx++;
           progress = cycle;
@@ -435,6 +472,46 @@ module epi_tb;
     endcase
   endfunction
 
+  // WEIGHT-MAXIMA PACE
+  // Statistics units that a weight-maxima word writes: channel c has its entry under slice
+  // (c mod L) div LANES, and none beyond the column memories.
+  function automatic logic [SLICES-1:0] stat_units(logic [15:0] address);
+    logic [SLICES-1:0] units;
+    int channel;
+    units = '0;
+    for (int q = 0; q < 8; q++) begin
+      channel = 8 * int'(address[8:0]) + q;
+      if (channel < 256 * TOTAL_LANES) units[(channel % TOTAL_LANES) / LANES] = 1'b1;
+    end
+    return units;
+  endfunction
+
+  // Cycles from the first to the last table word of the case at one word a cycle, with the
+  // two idle cycles after each word whose units took the word before.
+  function automatic int paced_cycles();
+    int taken_at;
+    int stat_at;
+    logic [15:0] address;
+    logic [15:0] stat_address;
+    taken_at = 0;
+    stat_at = -10;
+    stat_address = '0;
+    for (int i = 0; i < tbl_count; i++) begin
+      address = tbl_mem[i][143:128];
+      if (i > 0) taken_at++;
+      if (address >= 16'h2000 && address <= 16'h23FF) begin
+        if (stat_at == taken_at - 1 && (stat_units(address) & stat_units(stat_address)) != 0) begin
+          stat_at = taken_at;
+          taken_at += 2;
+        end else begin
+          stat_at = taken_at;
+        end
+        stat_address = address;
+      end
+    end
+    return taken_at + 1;
+  endfunction
+
   task automatic drive_tables();
     bit releasing;
     releasing = release_tables;
@@ -447,7 +524,7 @@ module epi_tb;
       fail($sformatf("west_tbl_ready high while a layer runs (%0d of %0d beats accepted, %0d of %0d results out)",
                      psum_taken, layer_beats, res_idx, res_count));
     if (core_judge && rst_n && west_tbl_ready !== 1'b1 && tables_held_open && !tbl_word_held)
-      fail("west_tbl_ready fell although no start was accepted");
+      fail({"west_tbl_ready fell although no start was accepted", refused_setting});
     if (tbl_word_held && sexp_idx >= tbl_held_stream_end) tbl_word_held = 1'b0;
     if (core_judge && rst_n && tbl_word_held && west_tbl_ready === 1'b1) begin
       fail($sformatf("west_tbl_ready high while table word %0d waits for the stream of bank %0d (%0d of %0d beats taken)",
@@ -460,7 +537,7 @@ module epi_tb;
                      cycle - stat_taken_cycle, stat_taken_addr));
     if (west_tbl_valid && west_tbl_ready === 1'b1) begin
       if (west_tbl_addr >= 16'h2000 && west_tbl_addr <= 16'h23FF) begin
-        if (LANES == 4 && stat_taken_cycle == cycle - 1 && west_tbl_addr[0] == stat_taken_addr[0])
+        if (stat_taken_cycle == cycle - 1 && (stat_units(west_tbl_addr) & stat_units(stat_taken_addr)) != 0)
           pace_low_until = cycle + 2;
         stat_taken_cycle = cycle;
         stat_taken_addr = west_tbl_addr;
@@ -905,7 +982,8 @@ module epi_tb;
 
   // A peek file holds its entry count, then one entry a line with its two allowed values.
   task automatic load_peeks(string name, int layer, string kind);
-    $readmemh($sformatf("tests/cases/%s/layer%0d_%s.hex", name, layer, kind), peek_mem);
+    need_file($sformatf("%s/%s/layer%0d_%s.hex", case_dir, name, layer, kind));
+    $readmemh($sformatf("%s/%s/layer%0d_%s.hex", case_dir, name, layer, kind), peek_mem);
     peek_count = int'(peek_mem[0]);
   endtask
 
@@ -1081,13 +1159,16 @@ module epi_tb;
     layer_alpha = 64;
     configure_layer(1'b0);
     begin
-      int bad_columns [6] = '{0, 16, 48, 31, 4128, 8160};
+      int bad_columns [7] = '{0, TOTAL_LANES, 3 * TOTAL_LANES, 2 * TOTAL_LANES - 1, WIDEST + 2 * TOTAL_LANES, 8160,
+                              4096};
       int bad_tokens [4] = '{0, 2, 6, 16'hFFFE};
       int bad_outliers [2] = '{9, 15};
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < (WIDEST < 4096 ? 7 : 6); i++) begin
         reg_write32(REG_COLUMNS, bad_columns[i]);
+        refused_setting = $sformatf(" (COLUMNS = %0d)", bad_columns[i]);
         refused_start(i % 2 ? 32'h3 : 32'h1);
       end
+      refused_setting = "";
       reg_write32(REG_COLUMNS, layer_n);
       for (int i = 0; i < 4; i++) begin
         reg_write32(REG_TOKENS, bad_tokens[i]);
@@ -1492,10 +1573,12 @@ module epi_tb;
     wait_clk(1500);
     sexp_quiet = 1'b0;
 
+    // The loader stops halfway, so that the stream still runs when rst_n falls at any lane count.
     load_layer_tables("resets", 6);
     start_layer();
+    hold_stream(sexp_count / 2);
     finish_layer();
-    while (sexp_idx < sexp_total - sexp_count + 40) @(posedge clk);
+    while (sexp_idx < sexp_stop) @(posedge clk);
     sexp_mode = 0;
     reg_read32(REG_STATUS, status);
     if (status[3] !== 1'b1) fail($sformatf("STATUS %h: no stream to drop", status));
@@ -1749,7 +1832,8 @@ module epi_tb;
 
   task automatic preload_tables(string name, int layer);
     string base;
-    base = $sformatf("tests/cases/%s/layer%0d_", name, layer);
+    base = $sformatf("%s/%s/layer%0d_", case_dir, name, layer);
+    need_file({base, "cfg.hex"});
     $readmemh({base, "cfg.hex"}, cfg_mem);
     tbl_count = cfg_mem[8];
     $readmemh({base, "tbl.hex"}, tbl_mem);
@@ -1759,7 +1843,8 @@ module epi_tb;
 
   // An early file holds its word count, then table words offered ahead of a core reset.
   task automatic offer_early(string name, int layer);
-    $readmemh($sformatf("tests/cases/%s/layer%0d_early.hex", name, layer), early_mem);
+    need_file($sformatf("%s/%s/layer%0d_early.hex", case_dir, name, layer));
+    $readmemh($sformatf("%s/%s/layer%0d_early.hex", case_dir, name, layer), early_mem);
     tbl_count = int'(early_mem[0]);
     for (int i = 0; i < tbl_count; i++) tbl_mem[i] = early_mem[i + 1];
     tbl_taken = 0;
@@ -1791,8 +1876,9 @@ module epi_tb;
 
     // both banks in order, at one word a cycle
     load_layer_tables("tables", 0);
-    if (tbl_last_cycle - tbl_first_cycle + 1 != tbl_count)
-      fail($sformatf("%0d table words in address order took %0d cycles", tbl_count, tbl_last_cycle - tbl_first_cycle + 1));
+    if (tbl_last_cycle - tbl_first_cycle + 1 != paced_cycles())
+      fail($sformatf("%0d table words in address order took %0d cycles, expected %0d", tbl_count,
+                     tbl_last_cycle - tbl_first_cycle + 1, paced_cycles()));
     check_peeks("tables", 0);
     start_layer();
     hold_stream(20);
@@ -1859,6 +1945,7 @@ module epi_tb;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "small";
+    if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
     power_up();
     case (test_name)
       "small": test_small();

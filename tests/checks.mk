@@ -124,3 +124,39 @@ $(BENCH_DIR)/%.pass: $(BENCH_DIR)/bench.f FORCE
 	grep -E 'BENCH|Assertion|ERROR' $(BENCH_DIR)/$*.log | head -5; \
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(BENCH_DIR)/$*.log
 	touch $@
+
+# BENCH AT TWO AND THREE LANES
+# Each lane count gets its own package copy and its own cases. The cases are generated
+# afresh from the model and must equal the committed ones, and every run must end with
+# the bench's pass line.
+BENCH_LANES ?= 2 3
+BENCH_LANES_TESTS ?= small sustain32 registers layers outliers credits streams tables
+BENCH_LANES_DIR := $(CHECKS_DIR)/bench-lanes
+BENCH_LANES_CASES = tests/cases_lanes$(1)
+
+.PHONY: bench-lanes
+bench-lanes: $(foreach lanes,$(BENCH_LANES),$(BENCH_LANES_TESTS:%=$(BENCH_LANES_DIR)/$(lanes)/%.pass))
+
+$(BENCH_LANES_DIR)/%/bench.f: $(CHECKS_DIR)/epi_top.f tb/epi_tb.sv rtl/epi_pkg.sv
+	@mkdir -p $(@D)
+	sed "s/parameter int LANES = [0-9]*;/parameter int LANES = $*;/" rtl/epi_pkg.sv > $(@D)/epi_pkg.sv
+	grep -q "parameter int LANES = $*;" $(@D)/epi_pkg.sv || { echo "FAIL LANES = $*: rtl/epi_pkg.sv has no LANES line"; exit 1; }
+	{ echo $(@D)/epi_pkg.sv; grep -v '^rtl/epi_pkg.sv$$' $<; echo tb/epi_tb.sv; } > $@
+
+$(BENCH_LANES_DIR)/%/cases.done: model/gen_cases.py model/epi_model.py model/epi_arith.py FORCE
+	@rm -f $@
+	rm -rf $(@D)/cases
+	$(PYTHON) model/gen_cases.py --lanes $* $(@D)/cases > $(@D)/cases.log
+	diff -r -q $(@D)/cases $(call BENCH_LANES_CASES,$*) || { echo "FAIL LANES = $*: $(call BENCH_LANES_CASES,$*) differs from the model's cases"; exit 1; }
+	touch $@
+
+# $(call bench_lanes_rule,LANES)
+define bench_lanes_rule
+$(BENCH_LANES_DIR)/$(1)/%.pass: $(BENCH_LANES_DIR)/$(1)/bench.f $(BENCH_LANES_DIR)/$(1)/cases.done FORCE
+	@rm -f $$@
+	$$(call simulate,$$<,epi_tb,+test=$$* +cases=$(call BENCH_LANES_CASES,$(1)) +period_ns=0.87) > $$(@D)/$$*.log 2>&1; status=$$$$?; \
+	grep -E '^(FIGURE psums|FIGURE results|BENCH)|Assertion|ERROR' $$(@D)/$$*.log | head -4 | sed 's/^/LANES = $(1) $$*: /'; \
+	test $$$$status -eq 0 && grep -q '^BENCH PASS' $$(@D)/$$*.log
+	touch $$@
+endef
+$(foreach lanes,$(BENCH_LANES),$(eval $(call bench_lanes_rule,$(lanes))))
