@@ -11,6 +11,69 @@ All core-side ports are sampled and driven on the rising edge of ``clk``.
 The register port is on ``reg_clk``. A transfer on a valid/ready pair happens
 in a cycle in which both are high.
 
+Lane counts
+-----------
+
+The block is signed off at LANES = 4, and it may be built with 2 to 4 lanes
+a slice. Throughput follows the lane count: L partial sums in and L results
+out a cycle. The north and south result ports scale with LANES, while the
+west ports, ``south_scale`` and ``south_outlier_data`` keep their widths and
+formats at every count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - L
+     - ``north_psum_data``
+     - ``south_result_data``
+     - layer width N
+     - channels in an exponent beat
+     - column blocks in an exponent beat
+   * - 2
+     - 8
+     - 256
+     - 64
+     - 16 to 2048, steps of 16
+     - 16
+     - 2 (blocks 2k and 2k + 1)
+   * - 3
+     - 12
+     - 384
+     - 96
+     - 24 to 3072, steps of 24
+     - 16
+     - parts of two (four blocks in three beats)
+   * - 4
+     - 16
+     - 512
+     - 128
+     - 32 to 4096, steps of 32
+     - 16
+     - 1 (block k)
+
+Channel c of a layer (column c of the partial sums) lies in column block
+m = c div L, on lane j = c mod L of the block. Lane j of the block is lane
+j mod LANES of slice j div LANES, so channel c belongs to slice
+(c mod L) div LANES, lane c mod LANES. Every port, table and statistics
+entry that names a channel, a column or a lane uses this rule.
+
+A north beat, a result beat and a column-word table word each hold exactly
+one column block or one slice's part of it, so they never straddle a block.
+The words and beats that carry a fixed number of channels can straddle
+slices and blocks:
+
+* a weight-maxima table word (8 channels, 8w to 8w + 7) reaches slices 0
+  and 1 for even w and slices 2 and 3 for odd w at LANES = 4, all four
+  slices at LANES = 2, and at LANES = 3 slices 0 to 2 for w mod 3 = 0, all
+  four for w mod 3 = 1 and slices 1 to 3 for w mod 3 = 2 (West,
+  weight-maxima pace);
+* an exponent beat (16 channels) covers one block at LANES = 4, two at
+  LANES = 2, and at LANES = 3 the parts of two blocks given in Exponent
+  stream below;
+* an activation beat carries token data only, and every slice takes the
+  whole beat at every lane count.
+
 Top ports
 ---------
 
@@ -132,27 +195,29 @@ dropped.
      - column words
      - [9:8] slice s, [7:0] block m
      - bits [32i+31:32i] are the column word of lane i of slice s for block m
-       (column L x m + LANES x s + i)
+       (column L x m + LANES x s + i), for i below LANES; bits 32 x LANES
+       and above are ignored
    * - 0x1000 to 0x1FFF
      - outlier weights
      - [11:8] lane j of the block, [7:0] block m
      - bits [16p+15:16p] are the BF16 outlier weight of position p for column
-       L x m + j
+       L x m + j; a word with j at or above L is dropped
    * - 0x2000 to 0x23FF
      - weight maxima
      - [9] bank, [8:0] word w
      - bits [16q+15:16q] are the BF16 weight maximum of channel 8w + q, as
        it is before the loader folds the smoothing exponents into the
        weights; the activation maxima of those eight channels are set to
-       zero
+       zero; a channel at or above 256 x L has no entry and its field is
+       dropped
    * - 0x3000 to 0x307F
      - outlier lists
      - [6:0] list index
      - bits [16p+15:16p] are position p: bit 15 set marks an empty
        position, bits [11:0] are the channel, bits [14:12] are ignored
 
-With fewer than four lanes a slice, the 256-word column memories limit N to
-256 x L (2048 for two lanes).
+The 256-word column memories limit N to 256 x L, which is below 4096 with
+fewer than four lanes a slice (Lane counts).
 
 A column word holds the BF16 dequantization factor in bits [15:0], the signed
 smoothing exponent in bits [23:16] and the exclude flag in bit 24. Bits
@@ -167,10 +232,42 @@ are stored whose last partial sum has not been taken. A layer takes exactly
 TOKENS/4 groups of five beats, and ``west_oact_ready`` stays low after the
 last one until the next start.
 
-Exponent stream. After END (see the layer sequence) the block offers N/16
-beats; beat k holds the exponents of channels 16k to 16k + 15, channel 16k + i
-in bits [8i+7:8i]. The stream waits on ``west_sexp_ready`` for as long as the
-loader needs, and goes on during the next table load and the next layer.
+Exponent stream. After END (see the layer sequence) the block offers
+ceil(N/16) beats. Beat k holds the exponent of channel 16k + i in bits
+[8i+7:8i], and zero in the positions whose channel is N or above. Such
+positions occur only at LANES = 3, in bits [127:64] of the last beat of a
+layer whose N is an odd multiple of 24. The stream waits on
+``west_sexp_ready`` for as long as the loader needs, and goes on during the
+next table load and the next layer.
+
+At LANES = 3, four column blocks give three beats, for every q from 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - channels
+     - low bits
+     - high bits
+     - slice split with the next beat
+   * - 3q
+     - 48q to 48q + 15
+     - block 4q, lanes 0 to 11, in bits [95:0]
+     - block 4q + 1, lanes 0 to 3, in bits [127:96]
+     - slice 1 of block 4q + 1: lane 0 here, lanes 1 and 2 in beat 3q + 1
+   * - 3q + 1
+     - 48q + 16 to 48q + 31
+     - block 4q + 1, lanes 4 to 11, in bits [63:0]
+     - block 4q + 2, lanes 0 to 7, in bits [127:64]
+     - slice 2 of block 4q + 2: lanes 0 and 1 here, lane 2 in beat 3q + 2
+   * - 3q + 2
+     - 48q + 32 to 48q + 47
+     - block 4q + 2, lanes 8 to 11, in bits [31:0]
+     - block 4q + 3, lanes 0 to 11, in bits [127:32]
+     - none
+
+At LANES = 2 beat k holds blocks 2k (bits [63:0]) and 2k + 1 (bits
+[127:64]), and at LANES = 4 block k, so no slice is split between beats.
 
 Weight maxima against the stream. A bank whose exponents are being streamed,
 or wait to be streamed, takes no weight maxima. A table word at 0x2000 to
@@ -182,13 +279,15 @@ before. The loader must keep taking exponent beats while its table load
 waits, because the held word and the stream otherwise wait for each other.
 
 Weight-maxima pace. Each weight-maxima word is merged into half rows of the
-statistics SRAMs, two of them at LANES = 4 (specification, Channel
-statistics), and an SRAM takes at most one word every other cycle. A word whose SRAMs took a word in the
-cycle before waits one cycle in the block, and ``west_tbl_ready`` is low for
-the two cycles after such a word is taken. At LANES = 4 words w and w + 1
-use different SRAMs, so words in ascending or descending address order are
-taken at one a cycle, while words w, w + 2, w + 4 and so on are taken at two
-in four cycles. Words of the other tables are not paced.
+statistics SRAMs of the slices that hold its channels (Lane counts), one
+half row in each, and an SRAM takes at most one word every other cycle. A
+word whose SRAMs took a word in the cycle before waits one cycle in the
+block, and ``west_tbl_ready`` is low for the two cycles after such a word is
+taken. At LANES = 4 words w and w + 1 use different SRAMs, so words in
+ascending or descending address order are taken at one a cycle, while words
+w, w + 2, w + 4 and so on are taken at two in four cycles. At LANES = 2 and
+3 any two words share an SRAM, so words in every order are taken at two in
+four cycles. Words of the other tables are not paced.
 
 South (activation buffer)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,7 +501,8 @@ ignore writes. No read has a side effect.
 Configuration registers (``COLUMNS`` to ``ALPHA``) can be written at any time.
 The block copies them at start, so a write during a layer takes effect at the
 next start. A start is refused, with ``ERROR.start_refused`` set and nothing
-else changed, when N is not a multiple of 2L between 2L and 4096, TOKENS is
+else changed, when N is not a multiple of 2L between 2L and 256 x L (4096 at
+LANES = 4), TOKENS is
 zero or not a multiple of 4, OUTLIERS is above 8, the block is not in state
 TABLES, or ``BANK`` names the bank whose exponents are still being streamed.
 An end outside state RUNNING, an end already pending included, sets

@@ -35,7 +35,8 @@ Targets
    * - scan shift
      - 10 ns on both clocks, ``scan_en`` = 1
    * - throughput
-     - 16 partial sums in and 16 INT8 results out per cycle, sustained
+     - L partial sums in and L INT8 results out per cycle, sustained (16
+       at LANES = 4)
    * - port to staging write
      - at most 15 cycles for every beat
    * - token-scale loop
@@ -125,7 +126,8 @@ The array drains in groups of four tokens. Within a group it sends column
 block b = 0 .. N/L - 1, and for each block the four tokens in turn, so one
 beat is one token and L consecutive columns. Lane j owns columns j, j + L,
 j + 2L and so on, which gives 256 columns a lane and a layer width N of at
-most 4096, in steps of 2L (32).
+most 256 L, in steps of 2L (4096 and 32 at LANES = 4). The interface note
+gives the slice and lane of every channel (Lane counts).
 
 A lane's column stays for four beats. A staging word (128 bits, eight BF16)
 holds two column blocks of all four tokens, value (block b, token t) in bits
@@ -418,13 +420,17 @@ row leaves the SRAM. This interlock serves tracking and table words alike, altho
 the two never meet, because tables are taken only between layers. Exponent
 and ``STAT_DATA`` reads use the port only when no update needs it.
 
-At LANES = 4, weight-maxima word w (channels 8w to 8w + 7) gives half a row
-to each of two units, units 0 and 1 for even w and units 2 and 3 for odd w,
-and word w XOR 2 owns the other half of both rows. The west logic sends a
-word to its units in the cycle after it is decoded, and holds it one more
-cycle when one of its units took a word in the cycle before. Words in
-ascending or descending address order therefore pass at one a cycle, and
-words that share their units pass at one every other cycle. A word for a
+Weight-maxima word w (channels 8w to 8w + 7) gives half a row to each unit
+that holds one of its channels. The channels of one unit in a word always
+lie in one column block, so no unit takes more than half a row of a word. At
+LANES = 4 the units are 0 and 1 for even w and 2 and 3 for odd w, and word
+w XOR 2 owns the other half of both rows. At LANES = 2 a word is one whole
+block and reaches all four units, and at LANES = 3 it reaches three or four.
+The west logic sends a word to its units in the cycle after it is decoded,
+and holds it one more cycle when one of its units took a word in the cycle
+before. Words in ascending or descending address order therefore pass at
+one a cycle at LANES = 4, and words that share their units pass at one every
+other cycle. A word for a
 bank that is being streamed is held as a whole, so neither of its units
 sees it until the stream has ended (Layer sequence).
 
@@ -433,33 +439,52 @@ Exponents and write-back
 
 At the end of a layer the exponent unit copies N, ``ALPHA``, the bank and
 the outlier list once and fans them out to the four units. Each unit works
-through the layer's west beats in order. For beat k it reads the one row
-that holds its four channels of the beat, which at LANES = 4 are the
-entries of column block k, and computes their exponents one channel a
-cycle in a five-stage pipeline. A unit starts at most one beat every four
-cycles.
+through the layer's column blocks in order, in jobs of B blocks: B = 2 at
+LANES = 2, where a job is one row, and B = 1 at LANES = 3 and 4. A layer has
+J = N / (B L) jobs, which is N/16 at LANES = 2 and 4 and N/12 at LANES = 3.
+For job k, unit s reads the row that holds its channels of blocks Bk to
+Bk + B - 1 and computes their P = B x LANES exponents (4, 3 and 4) one
+channel a cycle in a five-stage pipeline. Exponent j of the job, for j = 0
+to P - 1, is that of channel
+
+  c = L (Bk + j div LANES) + LANES s + j mod LANES.
+
+A unit starts at most one job every four cycles.
 
 The write-back comes first. A unit sends each block's exponents to its own
 slice as a write-back beat, and never sooner than four cycles after the
 previous one, because the slice takes a write-back beat without a ready and
-updates the column word over the next three cycles. When a beat holds two
+updates the column word over the next three cycles. When a job holds two
 blocks (LANES = 2), the second block waits four cycles in a holding
 register. A write-back read also serves the stream while the stream is at
-the same beat and has room, and otherwise the stream reads the bank again
+the same job and has room, and otherwise the stream reads the bank again
 once the write-back is done. The write-back ends when every unit has sent
 its last beat and its slice has had the three cycles to finish.
 
-Each unit sends its four exponents of a beat west as one 32-bit part, so
-128 bits cross the band. The exponent unit queues three parts per unit and
-offers a west beat once every queue holds its part, exponent j of unit k
-being channel L (j div LANES) + LANES k + j mod LANES of the beat. A unit
-reads at most three beats ahead of the loader.
+Each unit sends the P exponents of a job as one 32-bit part, exponent j in
+bits [8j+7:8j] and zero above bit 8P - 1, so 128 bits cross the band. The
+exponent unit queues three parts per unit and takes a job once every queue
+holds its part. A unit reads at most three jobs ahead: at LANES = 2 and 4 a
+credit returns when the loader takes a west beat, and at LANES = 3 when the
+exponent unit takes a job from the queues.
 
-At LANES = 4 the write-back of N = 4096 is 256 write-back beats four cycles
-apart in every slice, so a little over 1,024 cycles, and the stream runs at
-up to one beat every four cycles. These figures follow from the design;
-the bench (``tables``, ``streams`` and ``layers``) checks the exponents and
-the column words against the model, not these times.
+* At LANES = 2 and 4 job k is west beat k, and exponent j of unit s goes to
+  beat position L (j div LANES) + LANES s + j mod LANES.
+* At LANES = 3 job k is column block k, with exponent j of unit s on lane
+  3s + j of the block. The exponent unit packs the blocks in channel order
+  into west beats of 16 channels, four blocks to three beats (interface
+  note, Exponent stream). It keeps the channels of a beat not yet complete
+  in a 96-bit register and takes a block only while its output buffer has
+  room. A block that completes a beat sends that beat to the buffer. When
+  the layer's last block leaves a beat with only its low eight channels
+  (N an odd multiple of 24), that beat follows with zeros above once the
+  buffer has room, so a layer always sends ceil(N/16) beats.
+
+The write-back of a layer is N/L write-back beats four cycles apart in every
+slice, which is a little over 1,024 cycles for N = 4096 at LANES = 4, and
+the stream runs at up to one job every four cycles. These figures follow
+from the design; the bench (``tables``, ``streams`` and ``layers``) checks
+the exponents and the column words against the model, not these times.
 
 Layer sequence
 --------------
