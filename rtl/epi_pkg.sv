@@ -5,8 +5,9 @@ package epi_pkg;
   parameter int LANES = 4;                  // lanes in one slice, 2 to 4
   parameter int SLICES = 4;
   parameter int TOTAL_LANES = SLICES * LANES;
-  parameter int MAX_COLUMNS = 4096;
+  parameter int MAX_COLUMNS = (256 * TOTAL_LANES < 4096) ? 256 * TOTAL_LANES : 4096;
   parameter int MAX_BLOCKS = MAX_COLUMNS / TOTAL_LANES;
+  parameter int JOB_BLOCKS = 16 / TOTAL_LANES;       // column blocks in an exponent job
   parameter int OUTLIERS = 8;
   parameter int TOKENS_PER_GROUP = 4;
   parameter int CREDITS = 15;

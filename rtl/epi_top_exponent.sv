@@ -10,7 +10,7 @@ module epi_top_exponent
   // finished layer, taken at writeback_start
   input  logic writeback_start,
   input  logic layer_bank,
-  input  logic [8:0] layer_beats16,
+  input  logic [8:0] layer_beats16,         // exponent jobs of the layer
   input  logic [8:0] layer_alpha,
   input  logic [OUTLIERS-1:0] list_valid,
   input  logic [OUTLIERS-1:0][11:0] list_index,
@@ -70,14 +70,16 @@ module epi_top_exponent
   logic stream_finished;
   logic stream_restart;
   logic [8:0] stream_taken;
+  logic [8:0] stream_beats;                 // west beats of the running stream
   logic [SLICES-1:0][COUNT_W-1:0] lane_count;
   logic [SLICES-1:0][COUNT_W-1:0] lane_count_next;
   logic [SLICES-1:0][STREAM_DEPTH-1:0][31:0] lane_entry;
   logic [SLICES-1:0] lane_ready;
   logic stream_pop;
   logic stream_popped;                      // the loader took a beat in the cycle before
-  logic beat_valid;                         // every lane holds the next beat
-  logic beat_take;
+  logic beat_valid;                         // every lane holds the next job
+  logic beat_take;                          // the job leaves the lanes
+  logic beat_write;                         // a west beat goes into the output buffer
   logic [127:0] beat_data;
   logic [1:0][127:0] out_entry;             // two-entry output buffer
   logic out_write;                          // entry the next beat goes into
@@ -86,7 +88,7 @@ module epi_top_exponent
 
   // SETTINGS
   // A layer that ends while the previous layer's stream still runs is streamed after it
-  assign stream_finished = stream_active & (stream_taken == stream_setting.beats);
+  assign stream_finished = stream_active & (stream_taken == stream_beats);
   assign stream_restart = writeback_start & (~stream_active | stream_finished);
   assign layer_setting = '{layer_bank, layer_beats16, layer_alpha, list_valid, list_index};
 
@@ -168,13 +170,8 @@ module epi_top_exponent
   assign stream_setting_list_index = stream_setting.list_index;
 
   // LANES OF THE WEST STREAM
-  // Each unit fills its own lane in beat order, and a beat moves on once every lane holds it.
+  // Each unit fills its own lane in job order, and a job moves on once every lane holds it.
   assign stream_pop = west_sexp_valid & west_sexp_ready;
-  assign beat_take = beat_valid & ~out_full;
-
-  // The units' credits and the stream's count follow the loader a cycle late, from a
-  // register, so that the port's ready reaches only the output buffer's pointers.
-  assign lane_pop = stream_popped;
 
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -217,15 +214,99 @@ module epi_top_exponent
     end
   end
 
-  // Exponent j of unit s is channel L (j / LANES) + LANES s + j % LANES of the beat
-  always_comb begin
-    beat_data = '0;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      for (int channel = 0; channel < 4; channel++) begin
-        if (TOTAL_LANES * (channel / LANES) + LANES * slice + channel % LANES < 16) begin
-          beat_data[8 * (TOTAL_LANES * (channel / LANES) + LANES * slice + channel % LANES) +: 8]
-            = lane_entry[slice][0][8 * channel +: 8];
+  if (JOB_BLOCKS * TOTAL_LANES == 16) begin : g_job_beats
+    // A job is a west beat, and exponent j of unit s is channel L (j / LANES) + LANES s +
+    // j % LANES of the beat. The units' credits and the stream's count follow the loader a
+    // cycle late, from a register, so that the port's ready reaches only the output
+    // buffer's pointers.
+    assign beat_take = beat_valid & ~out_full;
+    assign beat_write = beat_take;
+    assign lane_pop = stream_popped;
+    assign stream_beats = stream_setting.beats;
+
+    always_comb begin
+      beat_data = '0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int channel = 0; channel < 4; channel++) begin
+          if (TOTAL_LANES * (channel / LANES) + LANES * slice + channel % LANES < 16) begin
+            beat_data[8 * (TOTAL_LANES * (channel / LANES) + LANES * slice + channel % LANES) +: 8]
+              = lane_entry[slice][0][8 * channel +: 8];
+          end
         end
+      end
+    end
+  end else begin : g_job_blocks
+    // A job is a column block, exponent j of unit s on lane 3s + j, and four blocks fill
+    // three beats. A stream of an odd number of block pairs ends on a beat of eight
+    // channels, sent after its last block. A block waits for room in the output buffer, so
+    // the beat it completes always has a place, and the units' credits return as blocks
+    // leave their lanes.
+    logic [TOTAL_LANES-1:0][7:0] block;
+    logic [TOTAL_LANES-1:0][7:0] held;
+    logic [1:0] block_phase;                // blocks taken in the stream, mod 4
+    logic [8:0] blocks_taken;
+    logic tail_wait;
+    logic tail_send;
+    logic block_last;
+    logic block_popped;
+
+    assign tail_send = tail_wait & ~out_full;
+    assign beat_take = beat_valid & ~out_full & ~tail_wait;
+    assign beat_write = (beat_take & (block_phase != 2'd0)) | tail_send;
+    assign block_last = blocks_taken == stream_setting.beats - 9'd1;
+    assign lane_pop = block_popped;
+    assign stream_beats = 9'((3 * 32'(stream_setting.beats) + 3) / 4);
+
+    always_comb begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          block[LANES * slice + lane] = lane_entry[slice][0][8 * lane +: 8];
+        end
+      end
+    end
+
+    always_comb begin
+      if (tail_wait) begin
+        beat_data = {64'b0, held[7:0]};
+      end else begin
+        case (block_phase)
+          2'd1: beat_data = {block[3:0], held[11:0]};
+          2'd2: beat_data = {block[7:0], held[7:0]};
+          default: beat_data = {block[11:0], held[3:0]};
+        endcase
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        block_phase <= '0;
+        blocks_taken <= '0;
+        tail_wait <= 1'b0;
+        block_popped <= 1'b0;
+      end else begin
+        block_popped <= beat_take;
+        if (stream_restart || (stream_finished && stream_pending)) begin
+          block_phase <= '0;
+          blocks_taken <= '0;
+          tail_wait <= 1'b0;
+        end else if (beat_take) begin
+          block_phase <= block_phase + 2'd1;
+          blocks_taken <= blocks_taken + 9'd1;
+          tail_wait <= block_last & (block_phase == 2'd1);
+        end else if (tail_send) begin
+          tail_wait <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (beat_take) begin
+        case (block_phase)
+          2'd0: held <= block;
+          2'd1: held[7:0] <= block[11:4];
+          2'd2: held[3:0] <= block[11:8];
+          default: ;
+        endcase
       end
     end
   end
@@ -241,21 +322,21 @@ module epi_top_exponent
       out_read <= '0;
     end else begin
       if (stream_pop) begin
-        west_sexp_valid <= out_full | beat_take;
+        west_sexp_valid <= out_full | beat_write;
         out_full <= 1'b0;
         out_read <= ~out_read;
-      end else if (beat_take) begin
+      end else if (beat_write) begin
         west_sexp_valid <= 1'b1;
         out_full <= west_sexp_valid;
       end
-      if (beat_take) begin
+      if (beat_write) begin
         out_write <= ~out_write;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_take) begin
+    if (beat_write) begin
       out_entry[out_write] <= beat_data;
     end
   end

@@ -40,7 +40,7 @@ module epi_top_layer
   output logic layer_live,                  // the slices have the layer's configuration
   output logic writeback_start,
   output logic [BLOCK_W-1:0] layer_blocks,
-  output logic [8:0] layer_beats16,
+  output logic [8:0] layer_beats16,         // exponent jobs, N/16 or at LANES = 3 N/12
   output logic [13:0] layer_groups,
   output logic [6:0] layer_list,
   output logic layer_bank,
@@ -70,6 +70,7 @@ module epi_top_layer
   logic all_drained;
   logic [2:0] start_delay;
   logic copy_clk;
+  logic [8:0] columns_jobs;
 
   // START CHECKS
   assign columns_valid = (columns % 13'(STEP) == 13'd0) && (columns >= 13'(STEP)) && (columns <= 13'(MAX_COLUMNS));
@@ -132,6 +133,12 @@ module epi_top_layer
   assign writeback = state == WRITEBACK;
 
   // LAYER COPY
+  if (JOB_BLOCKS * TOTAL_LANES == 16) begin : g_jobs_beats
+    assign columns_jobs = columns[12:4];
+  end else begin : g_jobs_blocks
+    assign columns_jobs = 9'(columns / TOTAL_LANES);
+  end
+
   epi_clock_gate u_copy_gate (
     .clk(clk),
     .enable(start_accept | ~rst_n),
@@ -150,7 +157,7 @@ module epi_top_layer
       slice_cfg_ocount <= '0;
     end else begin
       layer_blocks <= BLOCK_W'(columns / TOTAL_LANES);
-      layer_beats16 <= columns[12:4];
+      layer_beats16 <= columns_jobs;
       layer_groups <= tokens[15:2];
       layer_list <= layer;
       layer_bank <= bank;

@@ -34,7 +34,7 @@ module epi_top_stats
   input  logic next_stream_start,
   input  logic next_stream_current,         // the stream belongs to the layer being written back
   input  logic next_stream_setting,         // the setting is the stream's
-  input  logic [8:0] layer_beats16,
+  input  logic [8:0] layer_beats16,         // exponent jobs of the layer
   input  logic [8:0] layer_alpha,
   input  logic [OUTLIERS-1:0] list_valid,
   input  logic [OUTLIERS-1:0][11:0] list_index,
@@ -61,9 +61,8 @@ module epi_top_stats
   output logic [31:0] stat_data
 );
 
-  localparam int BEAT_BLOCKS = 16 / TOTAL_LANES;      // column blocks in a west beat
-  localparam int JOB_CHANNELS = 4;                     // this slice's channels in a west beat
-  localparam int WRITEBACK_GAP = 4 * BEAT_BLOCKS;      // slice write-back beats are four cycles apart
+  localparam int JOB_CHANNELS = LANES * JOB_BLOCKS;   // this slice's channels in a job
+  localparam int WRITEBACK_GAP = 4 * JOB_BLOCKS;      // slice write-back beats are four cycles apart
   localparam int GAP_W = $clog2(WRITEBACK_GAP);
   localparam int TAG_W = 2 + 1 + 1 + 8;                // channel, write-back, stream, beat
 
@@ -125,7 +124,7 @@ module epi_top_stats
   logic [OUTLIERS-1:0] job_list_valid;
   logic [OUTLIERS-1:0][11:0] job_list_index;
 
-  // exponent jobs, one west beat each
+  // exponent jobs, one west beat each, or one column block at LANES = 3
   logic writeback_active;
   logic [8:0] writeback_next;
   logic [1:0] writeback_flight;
@@ -179,7 +178,7 @@ module epi_top_stats
   logic [EXP_W-1:0] path_exponent;
   logic [TAG_W-1:0] path_tag;
   logic job_done;
-  logic [2:0][EXP_W-1:0] collected;
+  logic [JOB_CHANNELS-2:0][EXP_W-1:0] collected;
   logic [JOB_CHANNELS-1:0][EXP_W-1:0] job_exponents;
   logic writeback_send;
   logic writeback_last;
@@ -467,7 +466,7 @@ module epi_top_stats
 
   // EXPONENT JOBS
   // The write-back goes first. A write-back job also serves the stream when the stream is at
-  // the same beat and its lane in the exponent unit has room; otherwise the stream reads the
+  // the same job and its lane in the exponent unit has room; otherwise the stream reads the
   // bank again once the write-back is done.
   //
   // The cursor compares, the job's beat and the job choice are registered with the cursors
@@ -477,7 +476,7 @@ module epi_top_stats
   assign stream_rides = job_stream_current & stream_more & cursors_level;
   assign job_is_writeback = writeback_more;
   assign job_is_stream = ~writeback_more | stream_rides;
-  assign job_first_block = 9'(BEAT_BLOCKS * 32'(job_beat));
+  assign job_first_block = 9'(JOB_BLOCKS * 32'(job_beat));
   assign job_row = {job_bank, job_first_block[7:1]};
 
   always_comb begin
@@ -592,7 +591,7 @@ module epi_top_stats
       if (exp1_valid) begin
         feed_active <= 1'b1;
         feed_channel <= '0;
-      end else if (feed_channel == 2'd3) begin
+      end else if (feed_channel == 2'(JOB_CHANNELS - 1)) begin
         feed_active <= 1'b0;
       end
       if (feed_active && !exp1_valid) begin
@@ -613,7 +612,7 @@ module epi_top_stats
 
   always_comb begin
     for (int channel = 0; channel < JOB_CHANNELS; channel++) begin
-      exp1_position[channel] = {1'(BEAT_BLOCKS * 32'(exp1_beat) + channel / LANES), 2'(channel % LANES)};
+      exp1_position[channel] = {1'(JOB_BLOCKS * 32'(exp1_beat) + channel / LANES), 2'(channel % LANES)};
     end
   end
 
@@ -651,7 +650,7 @@ module epi_top_stats
     .out_tag(path_tag)
   );
 
-  assign job_done = path_valid & (path_tag[TAG_W-1 -: 2] == 2'd3);
+  assign job_done = path_valid & (path_tag[TAG_W-1 -: 2] == 2'(JOB_CHANNELS - 1));
 
   always_ff @(posedge exponent_clk) begin
     if (path_valid && !job_done) begin
@@ -667,6 +666,7 @@ module epi_top_stats
   end
 
   // STREAM PART
+  // Exponent j of the job in bits [8j+7:8j], zero above the job's channels
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       part_valid <= 1'b0;
@@ -677,17 +677,17 @@ module epi_top_stats
 
   always_ff @(posedge exponent_clk) begin
     if (job_done && path_tag[8]) begin
-      part_data <= job_exponents;
+      part_data <= 32'(job_exponents);
     end
   end
 
   // WRITE-BACK TO THE SLICE
   // The slice takes a beat with no ready and needs three idle cycles after it. Write-back
   // jobs are read WRITEBACK_GAP cycles apart, so their beats keep that spacing; with two
-  // blocks in a beat the second block waits four cycles in a holding register.
+  // blocks in a job the second block waits four cycles in a holding register.
   assign writeback_send = job_done & path_tag[9];
 
-  if (BEAT_BLOCKS == 1) begin : g_writeback_direct
+  if (JOB_BLOCKS == 1) begin : g_writeback_direct
     assign writeback_last = writeback_send;
 
     always_ff @(posedge clk) begin
@@ -736,7 +736,7 @@ module epi_top_stats
 
     always_ff @(posedge clk) begin
       if (writeback_send) begin
-        held_index <= 8'(BEAT_BLOCKS * 32'(path_tag[7:0]) + 1);
+        held_index <= 8'(JOB_BLOCKS * 32'(path_tag[7:0]) + 1);
         for (int lane = 0; lane < LANES; lane++) begin
           held_exp[EXP_W * lane +: EXP_W] <= job_exponents[LANES + lane];
         end
@@ -745,7 +745,7 @@ module epi_top_stats
 
     always_ff @(posedge clk) begin
       if (writeback_send) begin
-        wb_index <= 8'(BEAT_BLOCKS * 32'(path_tag[7:0]));
+        wb_index <= 8'(JOB_BLOCKS * 32'(path_tag[7:0]));
         for (int lane = 0; lane < LANES; lane++) begin
           wb_exp[EXP_W * lane +: EXP_W] <= job_exponents[lane];
         end
