@@ -29,20 +29,39 @@ EMPTY_POSITION = 0x8000
 LIST_CHANNEL_MASK = 0xFFF
 
 
+def channel_place(channel, lanes=4):
+    """Column block, slice and lane within the slice of a channel.
+
+    Channel c lies on lane j = c mod L of block c div L, with L = 4 x LANES,
+    and lane j of the block is lane j mod LANES of slice j div LANES.
+    Foyaite-EPI interface, Lane counts.
+    """
+    total_lanes = SLICES * lanes
+    block, lane = divmod(channel, total_lanes)
+    return block, lane // lanes, lane % lanes
+
+
 def stat_place(channel, lanes=4):
     """Statistics SRAM, row within a bank and entry of a channel.
 
-    Channel c is in lane c mod L of slice (c mod L) div LANES, with L = 4 x
-    LANES, and that slice's SRAM holds it. A row holds two column blocks of
+    The SRAM beneath a channel's slice holds it. A row holds two column blocks of
     the slice's lanes, block m in entries 4 (m mod 2) to 4 (m mod 2) + LANES - 1.
     Channels beyond the column memories have no entry (None).
     """
-    total_lanes = SLICES * lanes
-    block = channel // total_lanes
+    block, sram, lane = channel_place(channel, lanes)
     if block >= BLOCK_ADDRESSES:
         return None
-    sram = (channel % total_lanes) // lanes
-    return sram, block // 2, 4 * (block % 2) + channel % lanes
+    return sram, block // 2, 4 * (block % 2) + lane
+
+
+def stat_units(word, lanes=4):
+    """Statistics SRAMs that weight-maxima word w (channels 8w to 8w + 7) writes.
+
+    Two words that share an SRAM in consecutive cycles are paced (Foyaite-EPI
+    interface, Weight-maxima pace).
+    """
+    places = (stat_place(8 * word + position, lanes) for position in range(8))
+    return {place[0] for place in places if place is not None}
 
 
 def field16(word, position):
@@ -133,6 +152,7 @@ class EpilogueModel:
         Foyaite-EPI interface, Table address map.
         """
         if COLUMN_BASE <= address <= COLUMN_LAST:
+            # lanes at and above LANES have no column and their bits are ignored
             slice_index = (address >> 8) & 0x3
             block = address & 0xFF
             for lane in range(self.lanes):
@@ -320,7 +340,11 @@ class EpilogueModel:
 
     @staticmethod
     def exponent_stream(exponents):
-        """west_sexp_data beats, channel 16k + i in bits [8i+7:8i] of beat k."""
+        """west_sexp_data beats, channel 16k + i in bits [8i+7:8i] of beat k.
+
+        A layer gives ceil(N/16) beats at every lane count. At LANES = 3 a layer whose N is an
+        odd multiple of 24 ends on a beat with zeros in bits [127:64].
+        """
         return [pack(exponents[start:start + EXPONENT_BEAT_CHANNELS], 8)
                 for start in range(0, len(exponents), EXPONENT_BEAT_CHANNELS)]
 

@@ -6,7 +6,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.epi_arith import from_float as bf  # noqa: E402
-from model.epi_model import EpilogueModel, LayerConfig, pack, stat_place  # noqa: E402
+from model.epi_model import EpilogueModel, LayerConfig, channel_place, pack, stat_place, stat_units  # noqa: E402
 
 ONE = 0x3F80
 EMPTY = 0x8000
@@ -381,3 +381,110 @@ def test_stat_entries_end_with_the_column_memories():
     model.load_table(0x2000 | 256, pack([ONE] * 8, 16))
     assert model.read_stat(0, 8 * 255 + 7) == ONE
     assert model.read_stat(0, 2048) == 0
+
+
+# LANE COUNTS
+
+@pytest.mark.parametrize("lanes", [2, 3, 4])
+def test_channel_place_follows_the_block(lanes):
+    total_lanes = 4 * lanes
+    for channel in range(0, 4096, 7):
+        block, slice_index, lane = channel_place(channel, lanes)
+        assert total_lanes * block + lanes * slice_index + lane == channel
+        assert slice_index == (channel % total_lanes) // lanes
+
+
+def test_sixteen_lane_slice_rule_fails_below_four_lanes():
+    # the rule (c mod 16) div 4 agrees with the block rule at LANES = 4 only
+    for lanes in (2, 3):
+        assert any(channel_place(c, lanes)[1] != (c % 16) // 4 for c in range(64))
+    assert all(channel_place(c, 4)[1] == (c % 16) // 4 for c in range(4096))
+
+
+@pytest.mark.parametrize("lanes, units", [
+    (4, lambda w: {0, 1} if w % 2 == 0 else {2, 3}),
+    (2, lambda w: {0, 1, 2, 3}),
+    (3, lambda w: [{0, 1, 2}, {0, 1, 2, 3}, {1, 2, 3}][w % 3]),
+])
+def test_weight_maxima_word_units(lanes, units):
+    words = min(512, 32 * 4 * lanes)
+    for word in range(words):
+        assert stat_units(word, lanes) == units(word), word
+    if lanes < 4:
+        assert stat_units(words, lanes) == set()
+        assert all(stat_units(word, lanes) & stat_units(word + 1, lanes) for word in range(words - 1))
+
+
+@pytest.mark.parametrize("lanes", [2, 3])
+def test_lanes_beyond_the_slice_are_ignored(lanes):
+    model = EpilogueModel(lanes=lanes)
+    total_lanes = 4 * lanes
+
+    # column words: lanes at and above LANES of the word have no column
+    model.load_table(0x0203, pack([0x100 + lane for lane in range(4)], 32))
+    first = total_lanes * 3 + 2 * lanes
+    assert model.column_words[first:first + lanes] == [0x100 + lane for lane in range(lanes)]
+    assert model.column_words[first + lanes] == 0
+    assert sum(1 for word in model.column_words if word) == lanes
+
+    # outlier weights: lane fields from L up are dropped
+    for lane in range(total_lanes - 1, 16):
+        model.load_table(0x1000 | (lane << 8) | 4, pack([lane + 1] * 8, 16))
+    assert model.outlier_weights[total_lanes * 4 + total_lanes - 1] == [total_lanes] * 8
+    assert sum(1 for row in model.outlier_weights if any(row)) == 1
+
+    # weight maxima: channels from 256 L up have no entry
+    last_word = 32 * total_lanes
+    model.load_table(0x2000 | (last_word - 1), pack([ONE] * 8, 16))
+    model.load_table(0x2000 | last_word, pack([ONE] * 8, 16))
+    assert model.read_stat(0, 256 * total_lanes - 1) == ONE
+    assert model.read_stat(0, 256 * total_lanes) == 0
+
+
+@pytest.mark.parametrize("lanes", [2, 3, 4])
+def test_refused_widths(lanes):
+    model = EpilogueModel(lanes=lanes)
+    total_lanes = 4 * lanes
+    widest = min(4096, 256 * total_lanes)
+    for columns in (2 * total_lanes, 4 * total_lanes, widest):
+        model.check_config(LayerConfig(columns=columns, tokens=4))
+    for columns in (0, total_lanes, 3 * total_lanes, 2 * total_lanes - 1, widest + 2 * total_lanes, 4096 + 2 * total_lanes):
+        with pytest.raises(ValueError):
+            model.check_config(LayerConfig(columns=columns, tokens=4))
+    if lanes < 4:
+        with pytest.raises(ValueError):
+            model.check_config(LayerConfig(columns=4096, tokens=4))
+
+
+@pytest.mark.parametrize("lanes", [2, 3, 4])
+def test_layer_at_each_lane_count(lanes):
+    total_lanes = 4 * lanes
+    columns = 2 * total_lanes
+    model = EpilogueModel(lanes=lanes)
+    load_columns(model, [column_word()] * columns)
+    load_list(model, 0, [])
+    psums = [[c - 4 + t for c in range(columns - 1)] + [127] for t in range(4)]
+    result = model.run_layer(LayerConfig(columns=columns, tokens=4), [[0] * 8] * 4, [ONE] * 4, psums)
+    assert result.results == expected_beats(psums, [ONE] * 4, columns, lanes=total_lanes)
+    assert all(data >> (8 * total_lanes) == 0 for data, _ in result.results)
+    assert model.north_beats(psums)[4] == pack(psums[0][total_lanes:], 32)
+
+
+def test_exponent_stream_at_three_lanes():
+    # N = 24 gives one full beat and one with channels 16 to 23 in bits [63:0]; N = 48 gives
+    # three full beats, block 1 lanes 0 to 3 in bits [127:96] of the first
+    model = EpilogueModel(lanes=3)
+    load_columns(model, [column_word()] * 48)
+    load_list(model, 0, [])
+    load_weight_maxima(model, 0, [bf(0.25)] * 8 + [bf(2.0)] * 8 + [bf(4.0)] * 8 + [ONE] * 24)
+    config = LayerConfig(columns=24, tokens=4, alpha=0)
+    result = model.run_layer(config, [[0] * 8] * 4, [ONE] * 4, [[16] * 24 for _ in range(4)])
+    assert result.exponents == [2] * 8 + [-1] * 8 + [-2] * 8
+    assert result.exponent_beats == [pack([2] * 8 + [-1] * 8, 8), pack([-2] * 8, 8)]
+    assert result.exponent_beats[1] >> 64 == 0
+
+    result = model.run_layer(LayerConfig(columns=48, tokens=4, alpha=0), [[0] * 8] * 4, [ONE] * 4,
+                             [[16] * 48 for _ in range(4)])
+    assert len(result.exponent_beats) == 3
+    assert (result.exponent_beats[0] >> 96) == pack(result.exponents[12:16], 8)
+
