@@ -130,10 +130,13 @@ class Layer:
     # TABLE WORDS
 
     def column_words(self, words, slices=range(4), blocks=None):
+        # Below four lanes the word's upper lanes carry a hash, which the block must ignore.
         for block in blocks if blocks is not None else range(len(words) // TOTAL_LANES):
             for slice_index in slices:
                 first = TOTAL_LANES * block + SLICE_LANES * slice_index
-                self.tables.append(((slice_index << 8) | block, pack(words[first:first + SLICE_LANES], 32)))
+                address = (slice_index << 8) | block
+                upper = [mix32(4 * address + lane) for lane in range(SLICE_LANES, 4)]
+                self.tables.append((address, pack(words[first:first + SLICE_LANES] + upper, 32)))
 
     def weights(self, rows):
         for column, row in enumerate(rows):
@@ -173,11 +176,18 @@ class Layer:
             self.listed = entries
 
     def junk(self, count):
-        """Words outside the address map, which the block takes and drops."""
+        """Words outside the address map, which the block takes and drops.
+
+        Below four lanes as many outlier-weight words follow for lanes from L up, which are dropped too.
+        """
         ranges = [(0x0400, 0x0FFF), (0x2400, 0x2FFF), (0x3080, 0x3FFF), (0x4000, 0xFFFF)]
         for _ in range(count):
             low, high = self.rng.choice(ranges)
             self.tables.append((self.rng.randint(low, high), self.rng.getrandbits(128)))
+        if TOTAL_LANES < 16:
+            for _ in range(count):
+                lane = self.rng.randint(TOTAL_LANES, 15)
+                self.tables.append((0x1000 | (lane << 8) | self.rng.randint(0, 255), self.rng.getrandbits(128)))
 
     # DEFAULT CONTENT
 
