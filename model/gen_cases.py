@@ -178,7 +178,8 @@ class Layer:
     def junk(self, count):
         """Words outside the address map, which the block takes and drops.
 
-        Below four lanes as many outlier-weight words follow for lanes from L up, which are dropped too.
+        Below four lanes as many outlier-weight words follow for lanes from L up, which are dropped
+        too. Their blocks lie inside the layer, so a word that is not dropped overwrites a used column.
         """
         ranges = [(0x0400, 0x0FFF), (0x2400, 0x2FFF), (0x3080, 0x3FFF), (0x4000, 0xFFFF)]
         for _ in range(count):
@@ -187,7 +188,8 @@ class Layer:
         if TOTAL_LANES < 16:
             for _ in range(count):
                 lane = self.rng.randint(TOTAL_LANES, 15)
-                self.tables.append((0x1000 | (lane << 8) | self.rng.randint(0, 255), self.rng.getrandbits(128)))
+                block = self.rng.randrange(self.cfg["columns"] // TOTAL_LANES)
+                self.tables.append((0x1000 | (lane << 8) | block, self.rng.getrandbits(128)))
 
     # DEFAULT CONTENT
 
