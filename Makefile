@@ -127,7 +127,7 @@ ci: ci-tests ci-units ci-bench ci-early ci-layout ci-netlist ci-signoff
 ci-tests:
 	$(PYTHON) -m pytest -q tests
 
-ci-units: lane-test slice-test latency xprop elaborate-lanes bench-assertions
+ci-units: lane-test slice-test latency xprop elaborate-lanes bench-assertions bench-lanes
 
 ci-bench:
 	$(foreach level,$(CI_LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench,coverage,mutants &&) true

@@ -127,10 +127,11 @@ $(BENCH_DIR)/%.pass: $(BENCH_DIR)/bench.f FORCE
 
 # BENCH AT TWO AND THREE LANES
 # Each lane count gets its own package copy and its own cases. The cases are generated
-# afresh from the model and must equal the committed ones, and every run must end with
-# the bench's pass line.
+# afresh from the model and must equal the committed ones, every run must end with the
+# bench's pass line, and a sustained run must measure L partial sums and results a cycle.
+# The workload and the special values run at four lanes only.
 BENCH_LANES ?= 2 3
-BENCH_LANES_TESTS ?= small sustain32 registers layers outliers credits streams tables
+BENCH_LANES_TESTS ?= small sustain32 sustain256 registers layers outliers credits resets streams tables
 BENCH_LANES_DIR := $(CHECKS_DIR)/bench-lanes
 BENCH_LANES_CASES = tests/cases_lanes$(1)
 
@@ -157,6 +158,11 @@ $(BENCH_LANES_DIR)/$(1)/%.pass: $(BENCH_LANES_DIR)/$(1)/bench.f $(BENCH_LANES_DI
 	$$(call simulate,$$<,epi_tb,+test=$$* +cases=$(call BENCH_LANES_CASES,$(1)) +period_ns=0.87) > $$(@D)/$$*.log 2>&1; status=$$$$?; \
 	grep -E '^(FIGURE psums|FIGURE results|BENCH)|Assertion|ERROR' $$(@D)/$$*.log | head -4 | sed 's/^/LANES = $(1) $$*: /'; \
 	test $$$$status -eq 0 && grep -q '^BENCH PASS' $$(@D)/$$*.log
+	@case $$* in sustain*|workload) \
+	  grep -qx 'FIGURE psums_per_cycle $(word $(1),4 8 12 16).000' $$(@D)/$$*.log && \
+	  grep -qx 'FIGURE results_per_cycle $(word $(1),4 8 12 16).000' $$(@D)/$$*.log || \
+	  { echo "FAIL LANES = $(1) $$*: not $(word $(1),4 8 12 16) partial sums and results a cycle"; exit 1; };; \
+	esac
 	touch $$@
 endef
 $(foreach lanes,$(BENCH_LANES),$(eval $(call bench_lanes_rule,$(lanes))))
