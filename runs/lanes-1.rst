@@ -176,7 +176,7 @@ Model, cases and bench
 After the fix
 -------------
 
-Commit 93e2030, with lanes-rtl merged (RTL of ce9527d). All twelve runs at
+Commit 93e2030, with the RTL of ce9527d merged. All twelve runs at
 each lane count, LANES = 2 and 3 through ``make bench-lanes`` with all
 twelve tests named, LANES = 4 through ``make bench-assertions``:
 
