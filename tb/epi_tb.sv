@@ -491,6 +491,7 @@ module epi_tb;
   function automatic int paced_cycles();
     int taken_at;
     int stat_at;
+    bit paced;
     logic [15:0] address;
     logic [15:0] stat_address;
     taken_at = 0;
@@ -500,13 +501,10 @@ module epi_tb;
       address = tbl_mem[i][143:128];
       if (i > 0) taken_at++;
       if (address >= 16'h2000 && address <= 16'h23FF) begin
-        if (stat_at == taken_at - 1 && (stat_units(address) & stat_units(stat_address)) != 0) begin
-          stat_at = taken_at;
-          taken_at += 2;
-        end else begin
-          stat_at = taken_at;
-        end
+        paced = stat_at == taken_at - 1 && (stat_units(address) & stat_units(stat_address)) != 0;
+        stat_at = taken_at;
         stat_address = address;
+        if (paced) taken_at += 2;
       end
     end
     return taken_at + 1;
