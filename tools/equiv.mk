@@ -37,3 +37,29 @@ equiv_prove = dir="$$(readlink -f $(1))"; (cd "$$dir" && $(EQUIV_TOOL) --config 
 
 # The slices are boxes at the top, compared at their pins.
 EQUIV_REFERENCE_epi_top := --blackbox epi_slice
+
+# RTL AGAINST RTL
+# The checker takes word cells in the golden only, so both references are taken down to
+# gate cells without optimisation, by one script, and their registers pair by name. Their
+# x constants become 0 on both sides. Zero-width wires are dropped, since the checker
+# refuses their range.
+YOSYS ?= yosys
+
+# $(call equiv_rtl_reference,TOP,OUT,OPTIONS,SOURCES)
+equiv_rtl_reference = $(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) $(3) -o $(2) --findings $(2).findings $(4)
+
+# $(call equiv_lower,TOP,REFERENCE,OUT)
+equiv_lower = TMPDIR=/tmp $(YOSYS) -q -l $(3).log -p '$(foreach lib,$(EQUIV_LIBS),read_liberty -lib $(lib);) \
+	read_verilog -sv $(2).boxes; read_verilog -sv -icells $(2); hierarchy -top $(1); techmap; setundef -zero; \
+	write_verilog -noattr -noexpr $(3)' && sed -i '/^  wire \[-1:0\] /d' $(3) && cp $(2).boxes $(3).boxes
+
+# $(call equiv_rtl_job,TOP,OUT)
+equiv_rtl_job = sed -e "s|@TOP@|$(1)|" -e "s|@CLOCKS@|$(EQUIV_CLOCKS_$(1))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	-e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" tools/equiv_rtl_job.yaml > $(2) \
+	$(if $(EQUIV_EXTRA_$(1)),&& echo '$(EQUIV_EXTRA_$(1))' >> $(2))
+
+# $(call equiv_all_paired,DIR)
+# A pass counts only when no register of either side is left without a partner.
+equiv_all_paired = $(PYTHON) -c 'import json, sys; pairs = json.load(open(sys.argv[1]))["registers"]; \
+	print("registers paired", pairs["paired"], "without partner", pairs["unpaired"]); \
+	sys.exit(0 if pairs["unpaired"] == [0, 0] else 1)' $(1)/report.json
