@@ -124,3 +124,47 @@ $(BENCH_DIR)/%.pass: $(BENCH_DIR)/bench.f FORCE
 	grep -E 'BENCH|Assertion|ERROR' $(BENCH_DIR)/$*.log | head -5; \
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(BENCH_DIR)/$*.log
 	touch $@
+
+# RTL AGAINST AN EARLIER REVISION
+# The RTL of each level at EQUIV_RTL_BASE is the golden and the working tree's RTL the
+# candidate, register by register, at the lane count of the package. Every register has
+# to find its partner by name. The case copies the working tree's RTL with one line
+# changed by EQUIV_RTL_CASE_EDIT, and the proof of the top has to find the difference.
+EQUIV_RTL_BASE ?= a40912a
+EQUIV_RTL_DIR := $(CHECKS_DIR)/equiv_rtl
+EQUIV_RTL_CASE_FILE ?= rtl/epi_top_layer.sv
+EQUIV_RTL_CASE_EDIT ?= s/columns\[12:4\]/columns[11:3]/
+
+.PHONY: equiv-rtl equiv-rtl-slice equiv-rtl-top equiv-rtl-cases equiv-rtl-base
+
+equiv-rtl-base:
+	rm -rf $(EQUIV_RTL_DIR)/base && mkdir -p $(EQUIV_RTL_DIR)/base
+	git archive $(EQUIV_RTL_BASE) rtl | tar -x -C $(EQUIV_RTL_DIR)/base
+
+# $(call equiv_rtl_level,NAME,LEVEL,CANDIDATE_TREE)
+equiv_rtl_level = rm -rf $(EQUIV_RTL_DIR)/$(1) && mkdir -p $(EQUIV_RTL_DIR)/$(1)/in && \
+	$(call equiv_rtl_reference,$(2),$(EQUIV_RTL_DIR)/$(1)/golden_reference.v,$(EQUIV_REFERENCE_$(2)),$(addprefix $(EQUIV_RTL_DIR)/base/,$(EQUIV_SOURCES_$(2)))) \
+	  > $(EQUIV_RTL_DIR)/$(1)/golden_reference.log 2>&1 && \
+	$(call equiv_rtl_reference,$(2),$(EQUIV_RTL_DIR)/$(1)/candidate_reference.v,$(EQUIV_REFERENCE_$(2)),$(addprefix $(3)/,$(EQUIV_SOURCES_$(2)))) \
+	  > $(EQUIV_RTL_DIR)/$(1)/candidate_reference.log 2>&1 && \
+	$(call equiv_lower,$(2),$(EQUIV_RTL_DIR)/$(1)/golden_reference.v,$(EQUIV_RTL_DIR)/$(1)/in/golden.v) && \
+	$(call equiv_lower,$(2),$(EQUIV_RTL_DIR)/$(1)/candidate_reference.v,$(EQUIV_RTL_DIR)/$(1)/in/candidate.v) && \
+	$(call equiv_rtl_job,$(2),$(EQUIV_RTL_DIR)/$(1)/job.yaml) && \
+	{ $(call equiv_prove,$(EQUIV_RTL_DIR)/$(1)); } && $(call equiv_all_paired,$(EQUIV_RTL_DIR)/$(1))
+
+equiv-rtl: equiv-rtl-slice equiv-rtl-top
+
+equiv-rtl-slice: equiv-rtl-base
+	@echo "epi_slice: $(EQUIV_RTL_BASE) against the working tree"
+	@$(call equiv_rtl_level,epi_slice,epi_slice,.)
+
+equiv-rtl-top: equiv-rtl-base
+	@echo "epi_top: $(EQUIV_RTL_BASE) against the working tree"
+	@$(call equiv_rtl_level,epi_top,epi_top,.)
+
+equiv-rtl-cases: equiv-rtl-base
+	rm -rf $(EQUIV_RTL_DIR)/case_tree && mkdir -p $(EQUIV_RTL_DIR)/case_tree && cp -r rtl $(EQUIV_RTL_DIR)/case_tree/
+	sed -i '$(EQUIV_RTL_CASE_EDIT)' $(EQUIV_RTL_DIR)/case_tree/$(EQUIV_RTL_CASE_FILE)
+	@! cmp -s $(EQUIV_RTL_CASE_FILE) $(EQUIV_RTL_DIR)/case_tree/$(EQUIV_RTL_CASE_FILE) || { echo "FAIL the case edit changed nothing"; exit 1; }
+	@! ( $(call equiv_rtl_level,case_top,epi_top,$(EQUIV_RTL_DIR)/case_tree) ) && grep -q 'NOT-EQUIVALENT' $(EQUIV_RTL_DIR)/case_top/run.log
+	@echo "$(EQUIV_RTL_CASE_FILE) with '$(EQUIV_RTL_CASE_EDIT)': the difference is detected"
