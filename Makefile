@@ -93,6 +93,49 @@ cells: $(SLICE_SYNTH)/cell_report.txt $(TOP_SYNTH)/cell_report.txt
 clean-synth:
 	rm -rf $(CELLS) $(SLICE_SYNTH) $(TOP_SYNTH)
 
+# SYNTHESIS AT ANOTHER LANE COUNT
+# LANES is a package parameter, so make synth-lanes SYNTH_LANES=N builds both levels and
+# their cell reports from a copy of the package with that count, in build/lanes<N>/. The
+# top takes the slice as a black box.
+SYNTH_LANES ?= 4
+LANES_BUILD := $(BUILD)/lanes$(SYNTH_LANES)
+LANES_PKG := $(LANES_BUILD)/epi_pkg.sv
+LANES_SLICE_SYNTH := $(LANES_BUILD)/epi_slice/synth
+LANES_TOP_SYNTH := $(LANES_BUILD)/epi_top/synth
+LANES_SLICE_RTL = $(LANES_PKG) $(filter-out rtl/epi_pkg.sv,$(SLICE_RTL))
+LANES_TOP_RTL = $(LANES_PKG) $(filter-out rtl/epi_pkg.sv,$(TOP_RTL))
+
+.PHONY: synth-lanes
+
+$(LANES_PKG): rtl/epi_pkg.sv
+	@mkdir -p $(@D)
+	sed "s/parameter int LANES = [0-9]*;/parameter int LANES = $(SYNTH_LANES);/" $< > $@
+	@grep -q "parameter int LANES = $(SYNTH_LANES);" $@ || { echo "FAIL $<: no LANES line"; rm -f $@; exit 1; }
+
+$(LANES_SLICE_SYNTH)/inputs.sha: $(DONT_USE) $(LANES_PKG) FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,$@,$(SYNTH_INPUTS) constraints/epi_slice.func.sdc $(LANES_SLICE_RTL),$(SYNTH_TOOL_VERSION))
+
+$(LANES_SLICE_SYNTH)/epi_slice.v: $(LANES_SLICE_SYNTH)/inputs.sha
+	$(call synthesize,epi_slice,$(@D),$(DONT_USE),$(LANES_SLICE_RTL)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(@D)/synth.log
+
+$(LANES_TOP_SYNTH)/inputs.sha: $(DONT_USE) $(LANES_PKG) FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,$@,$(SYNTH_INPUTS) constraints/epi_top.func.sdc $(LANES_TOP_RTL),$(SYNTH_TOOL_VERSION))
+
+$(LANES_TOP_SYNTH)/epi_top.v: $(LANES_TOP_SYNTH)/inputs.sha
+	SLICE_LIB= $(call synthesize,epi_top,$(@D),$(DONT_USE),$(LANES_TOP_RTL)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(@D)/synth.log
+
+$(LANES_SLICE_SYNTH)/cell_report.txt: $(LANES_SLICE_SYNTH)/epi_slice.v $(DONT_USE) scripts/cell_report.py
+	$(CELL_REPORT) --allow '$(SLICE_MACROS)' --out $@ $<
+
+$(LANES_TOP_SYNTH)/cell_report.txt: $(LANES_TOP_SYNTH)/epi_top.v $(DONT_USE) scripts/cell_report.py
+	$(CELL_REPORT) --allow '$(TOP_MACROS) epi_slice' --out $@ $<
+
+synth-lanes: $(LANES_SLICE_SYNTH)/cell_report.txt $(LANES_TOP_SYNTH)/cell_report.txt
+
 # LAYOUT
 # The layout stages live in flow/ and their tool in tools/; each is taken in when present.
 -include flow/layout.mk
