@@ -260,9 +260,14 @@ the plan before the RTL and floorplan were changed.
      - The mapping (c mod 16) div 4 holds only at LANES = 4; at LANES = 2
        channel 8 would go to the SRAM under slice 2.
      - Channel c maps to slice (c mod L) div LANES, with L = 4 x LANES.
+       At LANES = 3 a statistics unit works by column block and the
+       exponent unit packs four blocks into three west beats; start refuses
+       N above 256 L. The mapping of every west beat and table word is in
+       the interface note (Lane counts).
      - Model tests of the mapping at LANES = 2, 3 and 4, which fail on the
        old formula; ``make elaborate-lanes`` at LANES = 2, 3 and 4; the
-       bench at LANES = 4.
+       bench at LANES = 4; ``make equiv-rtl`` (LANES = 4 equal to a40912a at
+       both levels); synthesis at LANES = 2, 3 and 4 (Lanes 2).
    * - R21
      - minor
      - An upright 256x256 SRAM has its pins on a long edge, facing east or
@@ -380,7 +385,9 @@ from the kit's tables and Elmore wire delays (about 15 ps of error).
      - Text corrected, and the SRAM load stated.
      - Specification, Clock trees.
 
-Not covered: the bench runs at LANES = 4 only. At LANES = 3 the design
-elaborates, but a 16-channel west beat does not line up with 12-lane
-blocks, so the stream and the write-back lose channels; no run exercises
-it.
+Not covered: the project's bench runs at LANES = 4 only. The write-back
+and the exponent stream at LANES = 3, whose 16-channel west beats do not
+line up with 12-lane blocks, now follow the interface note, and so does
+the N limit at LANES = 2 and 3. A testbench outside the repository matched
+the model at LANES = 2, 3 and 4 (Lanes 2), but no committed run exercises
+LANES = 2 or 3 yet, and no layout was made at those counts.
