@@ -124,3 +124,89 @@ $(BENCH_DIR)/%.pass: $(BENCH_DIR)/bench.f FORCE
 	grep -E 'BENCH|Assertion|ERROR' $(BENCH_DIR)/$*.log | head -5; \
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(BENCH_DIR)/$*.log
 	touch $@
+
+# BENCH AT TWO AND THREE LANES
+# Each lane count gets its own package copy and its own cases. The cases are generated
+# afresh from the model and must equal the committed ones, every run must end with the
+# bench's pass line, and a sustained run must measure L partial sums and results a cycle.
+# The workload and the special values run at four lanes only.
+BENCH_LANES ?= 2 3
+BENCH_LANES_TESTS ?= small sustain32 sustain256 registers layers outliers credits resets streams tables
+BENCH_LANES_DIR := $(CHECKS_DIR)/bench-lanes
+BENCH_LANES_CASES = tests/cases_lanes$(1)
+
+.PHONY: bench-lanes
+bench-lanes: $(foreach lanes,$(BENCH_LANES),$(BENCH_LANES_TESTS:%=$(BENCH_LANES_DIR)/$(lanes)/%.pass))
+
+$(BENCH_LANES_DIR)/%/bench.f: $(CHECKS_DIR)/epi_top.f tb/epi_tb.sv rtl/epi_pkg.sv
+	@mkdir -p $(@D)
+	sed "s/parameter int LANES = [0-9]*;/parameter int LANES = $*;/" rtl/epi_pkg.sv > $(@D)/epi_pkg.sv
+	grep -q "parameter int LANES = $*;" $(@D)/epi_pkg.sv || { echo "FAIL LANES = $*: rtl/epi_pkg.sv has no LANES line"; exit 1; }
+	{ echo $(@D)/epi_pkg.sv; grep -v '^rtl/epi_pkg.sv$$' $<; echo tb/epi_tb.sv; } > $@
+
+$(BENCH_LANES_DIR)/%/cases.done: model/gen_cases.py model/epi_model.py model/epi_arith.py FORCE
+	@rm -f $@
+	rm -rf $(@D)/cases
+	$(PYTHON) model/gen_cases.py --lanes $* $(@D)/cases > $(@D)/cases.log
+	diff -r -q $(@D)/cases $(call BENCH_LANES_CASES,$*) || { echo "FAIL LANES = $*: $(call BENCH_LANES_CASES,$*) differs from the model's cases"; exit 1; }
+	touch $@
+
+# $(call bench_lanes_rule,LANES)
+define bench_lanes_rule
+$(BENCH_LANES_DIR)/$(1)/%.pass: $(BENCH_LANES_DIR)/$(1)/bench.f $(BENCH_LANES_DIR)/$(1)/cases.done FORCE
+	@rm -f $$@
+	$$(call simulate,$$<,epi_tb,+test=$$* +cases=$(call BENCH_LANES_CASES,$(1)) +period_ns=0.87) > $$(@D)/$$*.log 2>&1; status=$$$$?; \
+	grep -E '^(FIGURE psums|FIGURE results|BENCH)|Assertion|ERROR' $$(@D)/$$*.log | head -4 | sed 's/^/LANES = $(1) $$*: /'; \
+	test $$$$status -eq 0 && grep -q '^BENCH PASS' $$(@D)/$$*.log
+	@case $$* in sustain*|workload) \
+	  grep -qx 'FIGURE psums_per_cycle $(word $(1),4 8 12 16).000' $$(@D)/$$*.log && \
+	  grep -qx 'FIGURE results_per_cycle $(word $(1),4 8 12 16).000' $$(@D)/$$*.log || \
+	  { echo "FAIL LANES = $(1) $$*: not $(word $(1),4 8 12 16) partial sums and results a cycle"; exit 1; };; \
+	esac
+	touch $$@
+endef
+$(foreach lanes,$(BENCH_LANES),$(eval $(call bench_lanes_rule,$(lanes))))
+
+# RTL AGAINST AN EARLIER REVISION
+# The RTL of each level at EQUIV_RTL_BASE is the golden and the working tree's RTL the
+# candidate, register by register, at the lane count of the package. Every register has
+# to find its partner by name. The case copies the working tree's RTL with one line
+# changed by EQUIV_RTL_CASE_EDIT, and the proof of the top has to find the difference.
+EQUIV_RTL_BASE ?= a40912a
+EQUIV_RTL_DIR := $(CHECKS_DIR)/equiv_rtl
+EQUIV_RTL_CASE_FILE ?= rtl/epi_top_layer.sv
+EQUIV_RTL_CASE_EDIT ?= s/columns\[12:4\]/columns[11:3]/
+
+.PHONY: equiv-rtl equiv-rtl-slice equiv-rtl-top equiv-rtl-cases equiv-rtl-base
+
+equiv-rtl-base:
+	rm -rf $(EQUIV_RTL_DIR)/base && mkdir -p $(EQUIV_RTL_DIR)/base
+	git archive $(EQUIV_RTL_BASE) rtl | tar -x -C $(EQUIV_RTL_DIR)/base
+
+# $(call equiv_rtl_level,NAME,LEVEL,CANDIDATE_TREE)
+equiv_rtl_level = rm -rf $(EQUIV_RTL_DIR)/$(1) && mkdir -p $(EQUIV_RTL_DIR)/$(1)/in && \
+	$(call equiv_rtl_reference,$(2),$(EQUIV_RTL_DIR)/$(1)/golden_reference.v,$(EQUIV_REFERENCE_$(2)),$(addprefix $(EQUIV_RTL_DIR)/base/,$(EQUIV_SOURCES_$(2)))) \
+	  > $(EQUIV_RTL_DIR)/$(1)/golden_reference.log 2>&1 && \
+	$(call equiv_rtl_reference,$(2),$(EQUIV_RTL_DIR)/$(1)/candidate_reference.v,$(EQUIV_REFERENCE_$(2)),$(addprefix $(3)/,$(EQUIV_SOURCES_$(2)))) \
+	  > $(EQUIV_RTL_DIR)/$(1)/candidate_reference.log 2>&1 && \
+	$(call equiv_lower,$(2),$(EQUIV_RTL_DIR)/$(1)/golden_reference.v,$(EQUIV_RTL_DIR)/$(1)/in/golden.v) && \
+	$(call equiv_lower,$(2),$(EQUIV_RTL_DIR)/$(1)/candidate_reference.v,$(EQUIV_RTL_DIR)/$(1)/in/candidate.v) && \
+	$(call equiv_rtl_job,$(2),$(EQUIV_RTL_DIR)/$(1)/job.yaml) && \
+	{ $(call equiv_prove,$(EQUIV_RTL_DIR)/$(1)); } && $(call equiv_all_paired,$(EQUIV_RTL_DIR)/$(1))
+
+equiv-rtl: equiv-rtl-slice equiv-rtl-top
+
+equiv-rtl-slice: equiv-rtl-base
+	@echo "epi_slice: $(EQUIV_RTL_BASE) against the working tree"
+	@$(call equiv_rtl_level,epi_slice,epi_slice,.)
+
+equiv-rtl-top: equiv-rtl-base
+	@echo "epi_top: $(EQUIV_RTL_BASE) against the working tree"
+	@$(call equiv_rtl_level,epi_top,epi_top,.)
+
+equiv-rtl-cases: equiv-rtl-base
+	rm -rf $(EQUIV_RTL_DIR)/case_tree && mkdir -p $(EQUIV_RTL_DIR)/case_tree && cp -r rtl $(EQUIV_RTL_DIR)/case_tree/
+	sed -i '$(EQUIV_RTL_CASE_EDIT)' $(EQUIV_RTL_DIR)/case_tree/$(EQUIV_RTL_CASE_FILE)
+	@! cmp -s $(EQUIV_RTL_CASE_FILE) $(EQUIV_RTL_DIR)/case_tree/$(EQUIV_RTL_CASE_FILE) || { echo "FAIL the case edit changed nothing"; exit 1; }
+	@! ( $(call equiv_rtl_level,case_top,epi_top,$(EQUIV_RTL_DIR)/case_tree) ) && grep -q 'NOT-EQUIVALENT' $(EQUIV_RTL_DIR)/case_top/run.log
+	@echo "$(EQUIV_RTL_CASE_FILE) with '$(EQUIV_RTL_CASE_EDIT)': the difference is detected"
