@@ -5,8 +5,7 @@ Route 7's layout 8 clocks the top's registers at a mean of 461.6 ps at SS
 without derates against the 450 ps that the specification aims at, with a
 skew of 115.6 ps against 110 ps (``make clock-insertion`` on the build of
 commit 2f38294, which is layout 8). This record takes the arrival apart by
-branch of the tree and records one repair of the latest branch, which made
-it worse and was not kept.
+branch of the tree and records two attempts to lower it. Neither was kept.
 
 Arrival by branch
 -----------------
@@ -120,13 +119,58 @@ stage (ICGx2) drove it, and the copies were reached 80 to 120 ps after the
 gate. The step was taken out again, and layout 8 stands. The sign-off was
 not run on layout 9.
 
+Views without the slice's derates (layout 10)
+---------------------------------------------
+
+The timer applies the top's 5% derate to the arcs of the slice's view as
+well, so an arc written with the slice's own derates is read 10% late at
+the top (``u_slice0/cmax_data[0]``: 470.0 ps in the view, 493.5 ps at the
+top). The views were written once more from the slice's constraints
+without the four overall derate lines (the SRAMs' own derates kept), and
+the whole top was laid out again on them (commit f7b4eb8 flow with that
+change, 8 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout 8
+     - layout 10
+   * - tree builder's latency at the top (ps)
+     - 185.2 to 455.9
+     - 172.9 to 439.0
+   * - slack before the tree's repair (share of the period)
+     - -3.55%
+     - -0.26%
+   * - slice pins, routed (ps, SS, no derates)
+     - 200.3
+     - 206.8
+   * - top registers' mean, routed (ps)
+     - 461.6
+     - 468.9
+   * - top skew, flat skew (ps)
+     - 115.6, 131.0
+     - 96.9, 109.7
+   * - slice registers' mean, flat (ps)
+     - 444.7
+     - 453.8
+   * - router setup after the repair stage (ps)
+     - +9.9
+     - -24.6 (``u_west.groups_left[11]``), TNS -165.1 ps
+
+The tree builder aimed 17 ps lower, but the placement moved with the
+lighter views, and the routed tree came out 7 ps later than layout 8's,
+with the group counter of the west stream 24.6 ps short. The builder's
+estimate of the routed tree was about 30 ps early in both layouts. The
+change was not kept, and the sign-off was not run on layout 10.
+
 Next
 ----
 
-* The top's tree is built to the view's derated insertion. Views written
-  without the derate, or a tree target set from the slice's measured mean,
-  would put the top's registers next to the slice's (about 445 ps), which
-  is the one change in sight that reaches 450 ps. It changes the views
-  that the top is timed with and needs a new top layout and sign-off.
-* The late branches need their long nets on M6 and M7, or a buffer of
-  their own at the gate sized for the wire, rather than a copy downstream.
+* The routed tree stands about 30 ps after the builder's estimate, so a
+  lower target alone does not reach 450 ps. The trunk to the slice pins
+  (five stages, 200 ps) and the top's gated branches need fewer and
+  stronger stages over the band, with their long nets held on M6 and M7.
+* The double derate of the slice's arcs at the top is pessimism that the
+  flat check does not carry; removing it needs a layout whose west inputs
+  close on their own.
