@@ -309,7 +309,9 @@ from the kit's tables and Elmore wire delays (about 15 ps of error).
      - None yet. The router keeps the rule only where it fits and writes the
        rest at the default width; the trunk rule stays for the M6 runs, which
        put the four slice pins within 19 ps.
-     - The sign-off's DRC of the Route 7 top (Sign-off 7).
+     - The sign-off's DRC of the Route 7 top, layout 8: passed in release
+       1.4 (Sign-off 9), where the router wrote 138 nets partly at the
+       default width.
    * - R24
      - major
      - A gate copy per 30 um square can drive up to about 450 flops, so a

@@ -60,9 +60,9 @@ Clocks and resets
   them as registers clocked apart and holds the rest of the port registers
   to the 43.5 ps window around the mean.
 * The block's clock insertion, the mean arrival at the top's registers at
-  SS without derates, is 651.5 ps in release 1.3 (Flat 1). Main's new clock
-  trees bring it to 461.9 ps (Route 7, layout 7), but main is not yet a
-  release.
+  SS without derates, is 461.6 ps in release 1.4 (292.2 ps at FF), against
+  651.5 ps in release 1.3. The registers arrive between 446.2 and 561.8 ps
+  at SS; the slice pins are reached at 200.3 ps (Sign-off 9).
 * ``scan_in[0]`` enters on the west edge just above the band, beside slice
   0's first chain input; the other scan pins stay on the south edge.
 * Both resets are synchronized inside the block. Each must be held low for
@@ -206,14 +206,15 @@ seen at this step.
 Status
 ------
 
-Release 1.3 is the run of ``make signoff SIGNOFF_FLAGS=--release`` on a
-clean clone of commit f246374 (Sign-off 6). Both levels give SIGNOFF PASS
-there, the slice with 29 checks passed and the top with 30, so the block is
-delivered as a signed-off production block. The top's setup at SS passes by
-1.7 ps and its hold by 11.1 ps; the registers clocked apart for pin timing
-are named under Clocks above and in the top's sign-off configuration (270
-listed; in this layout five of the copies stay on their leaf for hold). The README gives each figure with its run and commit.
-
-Later commits on main rebuild both clock trees and also clock the valid bits
-of the slice 2 and 3 copies late (272 listed). Until their sign-off passes
-at both levels (Sign-off 8), integration takes release 1.3.
+Release 1.4 is the run of ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of commit 2f38294 (Sign-off 9). Both levels give SIGNOFF PASS
+there, the slice with 29 checks passed and the top with 30, and the block
+is delivered from that build, with the hand-off views rebuilt on it. The top's setup at SS passes by 0.7 ps and its hold by
+5.9 ps; the 272 registers clocked apart for pin timing are named under
+Clocks above and in the top's sign-off configuration. The block's own clock
+report misses the 450 ps aimed at for the mean insertion by 11.6 ps and its
+skew bound of 110 ps (115.6 ps at the top, 131.0 ps flat). These stay in
+the project's open items after four attempts, so by the project's own rule
+the block is not counted as signed off, although the sign-off passes at
+both levels. The README gives each figure with its run and commit. Release
+1.4 replaces release 1.3 (Sign-off 6).

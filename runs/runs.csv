@@ -75,3 +75,5 @@ route-7/8,2026-12-24,2012c5d,epi_top,repair stage,9.9,0.0,10.4,,0,,211834.5,94.6
 signoff-8,2026-12-24,2012c5d,epi_top,sign-off slack and clocks,0.7,0.0,5.9,,,,211834.5,,,runs/signoff-8.rst
 route-8/9,2026-12-24,2f38294,epi_top,repair stage,4.7,0.0,10.7,,0,,211834.5,,,runs/route-8.rst
 route-8/10,2026-12-24,f7b4eb8,epi_top,repair stage,-24.6,-165.1,10.1,,0,,211834.5,94.61,252822,runs/route-8.rst
+signoff-9,2026-12-24,2f38294,epi_slice,release sign-off,15.5,0.0,11.0,0,0,,34820.5,62.24,64361,runs/signoff-9.rst
+signoff-9,2026-12-24,2f38294,epi_top,release sign-off,0.7,0.0,5.9,0,0,,211834.5,76.13,75023,runs/signoff-9.rst
