@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Judge a routed level's metrics: router markers, unrouted nets and slack.
 
-A figure may miss only where signoff/pending has a row check:LEVEL:route:ITEM for it (the sign-off's own rows name its checks, so the project's start with check:)
-(ITEM router_markers, unrouted_nets, setup or hold).
+A figure may miss only where signoff/pending has a row route-LEVEL-ITEM for it (ITEM
+router_markers, unrouted_nets, setup or hold). The project's own rows have no colon,
+which the sign-off's own keys always have.
 """
 import argparse
 import sys
@@ -60,7 +61,7 @@ def main():
         value = metrics[key]
         if good(value):
             print(f'PASS {args.level}:route:{item}: {key} {value:g}')
-        elif f'check:{args.level}:route:{item}' in pending:
+        elif f'route-{args.level}-{item}' in pending:
             print(f'OPEN {args.level}:route:{item}: {key} {value:g}, listed in {args.pending}')
         else:
             print(f'FAIL {args.level}:route:{item}: {key} {value:g}')

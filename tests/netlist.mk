@@ -136,7 +136,7 @@ FLAT_SLICE_SPEF_FF ?= $(call spef_of,epi_slice,FF)
 FLAT_REFERENCE ?= $(RESULTS)/epi_top/layout/port_reference.txt
 
 # $(call flat_timing,NAME,CORNER,SDC,TOP_SPEF,SLICE_SPEF)
-# A measured miss passes only where signoff/pending lists it as check:epi_top:flat:CHECK and
+# A measured miss passes only where signoff/pending lists it as flat-CHECK and
 # every loaded driver has parasitics; a run that ends without its result line fails.
 flat_timing = mkdir -p $(FLAT_DIR); rm -f $(FLAT_DIR)/$(1).log; \
 	FLAT_CORNER=$(2) FLAT_REPORT=$(FLAT_DIR)/$(1).rpt FLAT_SDC=$(3) FLAT_TOP_SPEF=$(4) FLAT_SLICE_SPEF=$(5) \
@@ -145,8 +145,8 @@ flat_timing = mkdir -p $(FLAT_DIR); rm -f $(FLAT_DIR)/$(1).log; \
 	timeout $(CHECK_TIMEOUT_S) env $(LAYOUT_RUN) -log $(FLAT_DIR)/$(1).log scripts/flat_timing.tcl > /dev/null 2>&1; \
 	status=$$?; grep -hE '^(flat |Error)' $(FLAT_DIR)/$(1).log; test $$status -eq 0 || \
 	{ grep -qE '^flat .*, 0 loaded drivers without parasitics .*: FAIL$$' $(FLAT_DIR)/$(1).log && \
-	  grep -q '^check:epi_top:flat:$(1) ' signoff/pending && \
-	  echo 'OPEN epi_top:flat:$(1): a measured miss, listed in signoff/pending as check:epi_top:flat:$(1)'; }
+	  grep -q '^flat-$(1) ' signoff/pending && \
+	  echo 'OPEN epi_top:flat:$(1): a measured miss, listed in signoff/pending as flat-$(1)'; }
 
 FLAT_NETLISTS := $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST)
 
@@ -213,7 +213,7 @@ CLOCK_RUNS := slice_SS slice_FF top_SS top_FF flat_SS flat_FF
 
 # $(call clock_insertion,NAME,LEVEL,CORNER,SLICE_SPEF,CLOCKS)
 # A run passes only when it exits cleanly with a PASS line for each of its clocks. A
-# measured bound missed passes only where signoff/pending lists it as check:epi_top:clock:RUN.
+# measured bound missed passes only where signoff/pending lists it as clock-insertion-RUN.
 clock_insertion = mkdir -p $(CLOCK_DIR); rm -f $(CLOCK_DIR)/$(1).log; \
 	CLOCK_LEVEL=$(2) CLOCK_CORNER=$(3) CLOCK_REPORT=$(CLOCK_DIR)/$(1).rpt CLOCK_NAMES='$(5)' CLOCK_SDC=$(CLOCK_SDC_$(2)) \
 	CLOCK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CLOCK_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
@@ -224,8 +224,8 @@ clock_insertion = mkdir -p $(CLOCK_DIR); rm -f $(CLOCK_DIR)/$(1).log; \
 	{ test $$status -eq 0 && test $$(grep -cE '^clock .*: PASS$$' $(CLOCK_DIR)/$(1).log) -eq $(words $(5)); } || \
 	{ test $$(grep -cE '^clock .*( above its bound)+: FAIL$$|^clock .*: PASS$$' $(CLOCK_DIR)/$(1).log) -eq $(words $(5)) && \
 	  ! grep -qE 'without parasitics.*: FAIL$$|registers 0: FAIL$$' $(CLOCK_DIR)/$(1).log && \
-	  grep -q '^check:epi_top:clock:$(1) ' signoff/pending && \
-	  echo 'OPEN epi_top:clock:$(1): a measured miss of a bound, listed in signoff/pending as check:epi_top:clock:$(1)'; }
+	  grep -q '^clock-insertion-$(1) ' signoff/pending && \
+	  echo 'OPEN epi_top:clock:$(1): a measured miss of a bound, listed in signoff/pending as clock-insertion-$(1)'; }
 
 clock_level = $(word 1,$(subst _, ,$(1)))
 clock_corner = $(word 2,$(subst _, ,$(1)))

@@ -30,7 +30,7 @@ def test_unrouted_net_fails(tmp_path):
 def test_negative_slack_fails_unless_listed(tmp_path):
     metrics = GOOD.replace('hold_wns_ps 3.1', 'hold_wns_ps -4.0')
     assert run(tmp_path, metrics).returncode == 1
-    listed = run(tmp_path, metrics, 'check:epi_slice:route:hold  hold at FF into the SRAMs\n')
+    listed = run(tmp_path, metrics, 'route-epi_slice-hold  hold at FF into the SRAMs\n')
     assert listed.returncode == 0
     assert 'OPEN epi_slice:route:hold' in listed.stdout
 
