@@ -146,7 +146,7 @@ $(BENCH_LANES_DIR)/%/bench.f: $(CHECKS_DIR)/epi_top.f tb/epi_tb.sv rtl/epi_pkg.s
 
 $(BENCH_LANES_DIR)/%/cases.done: model/gen_cases.py model/epi_model.py model/epi_arith.py FORCE
 	@rm -f $@
-	rm -rf $(@D)/cases
+	rm -rf $(@D)/cases && mkdir -p $(@D)
 	$(PYTHON) model/gen_cases.py --lanes $* $(@D)/cases > $(@D)/cases.log
 	diff -r -q $(@D)/cases $(call BENCH_LANES_CASES,$*) || { echo "FAIL LANES = $*: $(call BENCH_LANES_CASES,$*) differs from the model's cases"; exit 1; }
 	touch $@
