@@ -206,15 +206,19 @@ seen at this step.
 Status
 ------
 
-Release 1.4 is the run of ``make signoff SIGNOFF_FLAGS=--release`` on a
-clean clone of commit 2f38294 (Sign-off 9). Both levels give SIGNOFF PASS
-there, the slice with 29 checks passed and the top with 30, and the block
-is delivered from that build, with the hand-off views rebuilt on it. The top's setup at SS passes by 0.7 ps and its hold by
-5.9 ps; the 272 registers clocked apart for pin timing are named under
+Release 1.5 is the run of ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of commit 7c7b1bc (Sign-off 10). It adds the lane mapping of
+every LANES from 2 to 4 (interface note, Lane counts) to release 1.4
+(commit 2f38294, Sign-off 9). At LANES = 4 its netlists and layouts are
+byte-identical to release 1.4's, so the views and figures below are
+release 1.4's. Both levels give SIGNOFF PASS in both runs, the slice with
+29 checks passed and the top with 30. The hand-off views were rebuilt and
+read back on release 1.4's build. The top's setup at SS passes by 0.7 ps
+and its hold by 5.9 ps; the 272 registers clocked apart for pin timing are named under
 Clocks above and in the top's sign-off configuration. The block's own clock
 report misses the 450 ps aimed at for the mean insertion by 11.6 ps and its
 skew bound of 110 ps (115.6 ps at the top, 131.0 ps flat). These stay in
 the project's open items after four attempts, so by the project's own rule
 the block is not counted as signed off, although the sign-off passes at
 both levels. The README gives each figure with its run and commit. Release
-1.4 replaces release 1.3 (Sign-off 6).
+1.5 replaces releases 1.4 and 1.3.

@@ -77,3 +77,5 @@ route-8/9,2026-12-24,2f38294,epi_top,repair stage,4.7,0.0,10.7,,0,,211834.5,,,ru
 route-8/10,2026-12-24,f7b4eb8,epi_top,repair stage,-24.6,-165.1,10.1,,0,,211834.5,94.61,252822,runs/route-8.rst
 signoff-9,2026-12-24,2f38294,epi_slice,release sign-off,15.5,0.0,11.0,0,0,,34820.5,62.24,64361,runs/signoff-9.rst
 signoff-9,2026-12-24,2f38294,epi_top,release sign-off,0.7,0.0,5.9,0,0,,211834.5,76.13,75023,runs/signoff-9.rst
+signoff-10,2026-12-24,7c7b1bc,epi_slice,release sign-off,15.5,0.0,11.0,0,0,,34820.5,62.24,64361,runs/signoff-10.rst
+signoff-10,2026-12-24,7c7b1bc,epi_top,release sign-off,0.7,0.0,5.9,0,0,,211834.5,76.13,75023,runs/signoff-10.rst
