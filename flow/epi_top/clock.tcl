@@ -5,9 +5,12 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 
 # TRUNK RULE
 # Nets of the tree that drive no register carry the clock over the band's long spans.
-# They get double width and spacing, because at the default width a 213 um span toward
-# slice 2 read 3.9 kOhm after routing and put that slice 75 ps behind the others.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The tree is built for M6 and M7, but without a net's own layers the router took the
+# trunk's vertical runs on M5 (1.9 kOhm on the root's 94 um). They are held on M6 and M7
+# at the default width (a wider one is off the kit's width list up to 0.16 um, and at
+# 0.16 um the trunk detoured round the crowded band edge and came 50 ps later), with
+# double spacing against the neighbours' coupling.
+create_ndr -name clock_trunk -spacing {M6 0.064 M7 0.064}
 set trunk_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
@@ -26,6 +29,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
   if {$trunk} {
     assign_ndr -ndr clock_trunk -net [$net getName]
+    set_net_routing -layers M6-M7 [$net getName]
     incr trunk_nets
   }
 }
