@@ -70,6 +70,7 @@ proc upsize_drivers {pins} {
     }
   }
   set sized 0
+  set ::sized_drivers {}
   foreach name [dict keys $drivers] {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
@@ -93,6 +94,7 @@ proc upsize_drivers {pins} {
     }
     if {$best ne ""} {
       replace_cell [get_cells $name] $best
+      lappend ::sized_drivers $name
       incr sized
     }
   }
@@ -205,20 +207,24 @@ puts "clock leaves copied for far registers: $cloned"
 # moves that time from their outputs to their inputs. The sign-off lists them as
 # registers clocked apart for pin timing (signoff/epi_top.toml). A register whose input
 # has under 40 ps of hold slack stays on its leaf, and the log names it.
-proc late_registers {} {
+proc late_registers {slices} {
   set names {}
-  for {set bit 256} {$bit < 512} {incr bit} {
-    lappend names "u_west.slice_oact_data\[$bit\]\$_DFFE_PP_"
-  }
-  for {set bit 0} {$bit < 14} {incr bit} {
-    lappend names "u_west.groups_left\[$bit\]\$_SDFFE_PP0P_"
-  }
-  foreach slice {2 3} {
+  foreach slice $slices {
+    for {set bit [expr {128 * $slice}]} {$bit < 128 * ($slice + 1)} {incr bit} {
+      lappend names "u_west.slice_oact_data\[$bit\]\$_DFFE_PP_"
+    }
     lappend names "u_west.slice_oact_valid\[$slice\]\$_SDFF_PP0_"
   }
   return $names
 }
-proc late_leaves {names master} {
+proc group_counter_registers {} {
+  set names {}
+  for {set bit 0} {$bit < 14} {incr bit} {
+    lappend names "u_west.groups_left\[$bit\]\$_SDFFE_PP0P_"
+  }
+  return $names
+}
+proc late_leaves {names master stages} {
   set block [ord::get_db_block]
   set groups {}
   set chosen 0
@@ -250,23 +256,32 @@ proc late_leaves {names master} {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] late_copy_buf_$made]
-    set net [odb::dbNet_create $block late_copy_clk_$made]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $leaf_net
-    [$buffer findITerm Y] connect $net
+    set x [expr {round($sum_x / [llength $sinks])}]
+    set y [expr {round($sum_y / [llength $sinks])}]
+    set net $leaf_net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] late_copy_buf_$::late_copies]
+      set next [odb::dbNet_create $block late_copy_clk_$::late_copies]
+      $next setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $next
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $next
+      incr made
+      incr ::late_copies
+    }
     foreach sink $sinks {
       set iterm [$sink findITerm CLK]
       $iterm disconnect
       $iterm connect $net
     }
-    $buffer setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
-    $buffer setPlacementStatus PLACED
-    incr made
   }
   return "$made buffers for $chosen registers"
 }
-puts "late leaves: [late_leaves [late_registers] BUFx4_ASAP7_75t_R]"
+set ::late_copies 0
+puts "late leaves: [late_leaves [concat [late_registers 2] [group_counter_registers]] BUFx4_ASAP7_75t_R 1]"
+puts "later leaves: [late_leaves [late_registers 3] BUFx4_ASAP7_75t_R 2]"
 
 # The sign-off's timing of the routed top read about 18 ps worse than the router's own,
 # so this repair keeps 20 ps in hand.
@@ -293,6 +308,12 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 puts "slew drivers sized up: [upsize_drivers $slow_pins]"
+# The routed repair below times with the enable at 0, where these nets carry no
+# transition, and gave one of these drivers its smaller cell back (BUFx3 to BUFx2 on a
+# 210 um scan-enable net, 0.44 ns at the sign-off). They keep the size chosen here.
+foreach name $::sized_drivers {
+  set_dont_touch $name
+}
 
 # SLICE INPUTS
 # On the scan inputs of slice 0, which cross the band from the south edge, a BUFx2 that
