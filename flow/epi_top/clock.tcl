@@ -5,11 +5,12 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 
 # TRUNK RULE
 # Nets of the tree that drive no register carry the clock over the band's long spans.
-# The tree is built for M6 and M7, but without a net's own layers the router took the
-# trunk's vertical runs on M5 (1.9 kOhm on the root's 94 um). They are held on M6 and M7
-# at the default width (a wider one is off the kit's width list up to 0.16 um, and at
-# 0.16 um the trunk detoured round the crowded band edge and came 50 ps later), with
-# double spacing against the neighbours' coupling.
+# A rule of double width had been written at the default width on every segment, since
+# 0.064 um is off the kit's width list; at the next legal width (0.16 um on M6, 0.12 um
+# on M5) the trunk detoured round the crowded band edge and came 50 ps later (Route 9).
+# The rule keeps the default width and doubles the spacing on M6 and M7 against the
+# neighbours' coupling, and the router applies it. The trunk's nets are given M6 and M7
+# as their layers; the router still takes most vertical runs on M5.
 create_ndr -name clock_trunk -spacing {M6 0.064 M7 0.064}
 set trunk_nets 0
 foreach net [[ord::get_db_block] getNets] {
