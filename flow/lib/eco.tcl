@@ -204,7 +204,10 @@ puts "clock leaves copied for far registers: $cloned"
 # (groups_left), which the placement puts 300 um from the west pins, missed by 2 ps on
 # west_oact_valid with 200 ps to spare on its outputs. These registers get a buffer of
 # their own behind each of their leaves, which clocks them about 35 ps later and so
-# moves that time from their outputs to their inputs. The sign-off lists them as
+# moves that time from their outputs to their inputs. Slice 3's copies get two in a
+# row, about 70 ps: with the trunk on M6 and M7 their inputs missed by up to 17.3 ps
+# behind one, while their outputs had 65 ps or more and their inputs' hold 130 ps or
+# more to spare (Route 9, layout 12). The sign-off lists them as
 # registers clocked apart for pin timing (signoff/epi_top.toml). A register whose input
 # has under 40 ps of hold slack stays on its leaf, and the log names it.
 proc late_registers {slices} {
