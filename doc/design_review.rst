@@ -306,12 +306,14 @@ from the kit's tables and Elmore wire delays (about 15 ps of error).
      - Double width and spacing on M7 trunk wires beside the reserved every-
        third tracks leave no legal spacing, and a 0.064 um width is off the
        kit's width list.
-     - None yet. The router keeps the rule only where it fits and writes the
-       rest at the default width; the trunk rule stays for the M6 runs, which
-       put the four slice pins within 19 ps.
-     - The sign-off's DRC of the Route 7 top, layout 8: passed in release
-       1.4 (Sign-off 9), where the router wrote 138 nets partly at the
-       default width.
+     - Up to release 1.5 the router wrote the rule at the default width on
+       every segment of the trunk, so it had no effect. The rule now keeps
+       the default width and doubles the spacing on M6 and M7, which the
+       router applies (3,835 of 3,859 trunk segments on M5 and M6 in
+       Route 9's layout 15); the legal width of 0.16 um was tried and made
+       the trunk detour (Route 9, layout 11).
+     - The sign-off's DRC of the top: passed in release 1.4 (Sign-off 9)
+       and on Route 9's layout 15 (Sign-off 11).
    * - R24
      - major
      - A gate copy per 30 um square can drive up to about 450 flops, so a

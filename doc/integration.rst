@@ -56,7 +56,8 @@ Clocks and resets
 * The 256 activation copies of slices 2 and 3 (``u_west.slice_oact_data``
   bits 256 to 511) and the 14 bits of the activation stream's group counter
   (``u_west.groups_left``) capture their west inputs about 35 ps after the
-  other registers of their leaves, for pin timing; the top's sign-off lists
+  other registers of their leaves (slice 3's copies, bits 384 to 511, about
+  70 ps after), for pin timing; the top's sign-off lists
   them as registers clocked apart and holds the rest of the port registers
   to the 43.5 ps window around the mean.
 * The block's clock insertion, the mean arrival at the top's registers at

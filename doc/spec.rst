@@ -620,22 +620,27 @@ Top
 * The tree routes on M6 and M7, which cross over the statistics SRAMs. On
   M5 the branch to slice 2 went round SRAM 2 and reached the slice 75 ps
   after the others. The nets of the tree that drive no register (the trunk)
-  have double width and spacing.
+  have double spacing at the default width, with M6 and M7 as their layers.
+  A double width is off the kit's width list and was written at the default
+  width throughout, and the next legal width (0.16 um) made the trunk detour
+  round the crowded band edge (Route 9).
 * The slice pins are reached in about 170 ps at SS at best (four stages
   over 340 um), so with the slice's 280 ps bound the top's registers would
   stand at up to about 465 ps. The target is a mean arrival at the top's
   registers of at most 450 ps at SS, which needs the slice's measured mean
   (about 250 ps) rather than its bound. The top's skew bound is 110 ps
-  without derates, which holds the 35 ps of the registers clocked apart
-  below.
+  without derates, which holds the registers clocked apart below (35 ps,
+  and 70 ps for slice 3's copies).
 
 One group of interface registers is clocked apart on purpose. The
 activation copies of slices 2 and 3, which capture ``west_oact_data`` after
 300 to 340 um of the band, and the activation stream's group counter, which
 stands about 300 um from the west pins, hang on a buffer of their own behind
 their leaf of the tree and capture about 35 ps after the other registers of
-that leaf. Their inputs gain that time within the 475 ps budget of the west
-stream, and their outputs, which have more to spare, give it up. A register
+that leaf; slice 3's copies, the farthest, hang on two buffers in a row and
+capture about 70 ps after. Their inputs gain that time within the 475 ps
+budget of the west stream, and their outputs, which have more to spare, give
+it up. A register
 of the group whose input has under 40 ps of hold slack stays on its leaf.
 
 Physical plan
