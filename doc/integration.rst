@@ -61,9 +61,10 @@ Clocks and resets
   them as registers clocked apart and holds the rest of the port registers
   to the 43.5 ps window around the mean.
 * The block's clock insertion, the mean arrival at the top's registers at
-  SS without derates, is 461.6 ps in release 1.4 (292.2 ps at FF), against
-  651.5 ps in release 1.3. The registers arrive between 446.2 and 561.8 ps
-  at SS; the slice pins are reached at 200.3 ps (Sign-off 9).
+  SS without derates, is 449.1 ps in release 1.6 (285.2 ps at FF), against
+  461.6 ps in releases 1.4 and 1.5 and 651.5 ps in release 1.3. The
+  registers arrive between 427.4 and 541.0 ps at SS; the slice pins are
+  reached at 195.3 ps (Sign-off 12).
 * ``scan_in[0]`` enters on the west edge just above the band, beside slice
   0's first chain input; the other scan pins stay on the south edge.
 * Both resets are synchronized inside the block. Each must be held low for
@@ -207,19 +208,19 @@ seen at this step.
 Status
 ------
 
-Release 1.5 is the run of ``make signoff SIGNOFF_FLAGS=--release`` on a
-clean clone of commit 7c7b1bc (Sign-off 10). It adds the lane mapping of
-every LANES from 2 to 4 (interface note, Lane counts) to release 1.4
-(commit 2f38294, Sign-off 9). At LANES = 4 its netlists and layouts are
-byte-identical to release 1.4's, so the views and figures below are
-release 1.4's. Both levels give SIGNOFF PASS in both runs, the slice with
-29 checks passed and the top with 30. The hand-off views were rebuilt and
-read back on release 1.4's build. The top's setup at SS passes by 0.7 ps
-and its hold by 5.9 ps; the 272 registers clocked apart for pin timing are named under
-Clocks above and in the top's sign-off configuration. The block's own clock
-report misses the 450 ps aimed at for the mean insertion by 11.6 ps and its
-skew bound of 110 ps (115.6 ps at the top, 131.0 ps flat). These stay in
-the project's open items after four attempts, so by the project's own rule
-the block is not counted as signed off, although the sign-off passes at
-both levels. The README gives each figure with its run and commit. Release
-1.5 replaces releases 1.4 and 1.3.
+Release 1.6 is the run of ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of commit 7bfab50 (Sign-off 12). Against release 1.5 (commit
+7c7b1bc, Sign-off 10) the slice and the RTL are the same, and so are the
+slice's views; the top keeps its placement and gets a new clock trunk rule
+and repair stage (Route 9), so its layout, netlist and views are new. Both
+levels give SIGNOFF PASS, the slice with 29 checks passed and the top with
+30. The hand-off views were rebuilt and read back on the release build.
+The top's setup at SS passes by 8.0 ps and its hold by 7.2 ps; the 272
+registers clocked apart for pin timing are named under Clocks above and in
+the top's sign-off configuration. The block's own clock report meets the
+450 ps aimed at for the mean insertion (449.1 ps) but misses its skew bound
+of 110 ps (113.7 ps at the top and flat). That miss stays in the project's
+open items, so by the project's own rule the block is not counted as
+signed off, although the sign-off passes at both levels. The README gives
+each figure with its run and commit. Release 1.6 replaces releases 1.5, 1.4
+and 1.3.

@@ -230,6 +230,25 @@ Against release 1.5
    * - registers clocked apart
      - 272
      - 272 (slice 3's 129 behind two buffers)
+   * - hold buffers at the top (instances named by the hold repair)
+     - 12,071
+     - 17,892
+   * - routed cells at the top (without taps, fill and decap)
+     - 68,361 (SLVT 8.9%)
+     - 74,419 (SLVT 8.6%)
+
+Hold buffers
+~~~~~~~~~~~~
+
+Layout 15 carries 5,821 more hold buffers than layout 8. In both, every
+hold buffer stands on a chain that ends at a slice input pin (377 chains
+in layout 8, 468 in layout 15, about 32 and 38 buffers a chain), found by
+following each buffer's loads in the routed database. A likely reason, not
+traced path by path: the top's registers now stand 12.5 ps earlier while
+the slice pins moved 5.0 ps, so the paths from the top's registers into the
+slices lost hold margin, which the hold repair pads. The slice view's arcs are derated once in the view and
+again at the top (Route 8), which makes these chains longer than a flat
+timing would need; that pessimism is not removed here.
 
 Not run
 -------

@@ -28,7 +28,7 @@ epi_top,hold_slack_ns,0.007243
 epi_top,lane_efficiency,1
 epi_top,max_delays_ns,0.87
 epi_top,period_ns,0.87
-epi_top,power_mw,308.24
+epi_top,power_mw,309.96
 epi_top,setup_slack_ns,0.008007
 epi_top,synth_cells,45639
 epi_top,timed_endpoints,54890
