@@ -167,9 +167,9 @@ left another register later still.
 Sign-off 11 (layout 15, working build)
 --------------------------------------
 
-``signoff run signoff/epi_top.toml`` on the build of layout 15 (flow of
-commit 90e2386 on the working branch, the same as commit 4da1a7e on main
-but for comments), the whole top, in 28 min. Every check of the layout
+``signoff run signoff/epi_top.toml`` on the build of layout 15, made by a
+working copy whose flow equals commit 4da1a7e's but for comments (release
+1.6 rebuilt the same top DEF byte for byte), the whole top, in 28 min. Every check of the layout
 passed. The two failures belong to a run of the top alone: ``levels`` wants
 the slice's own run in the same session, and the slice's power is counted
 only once that run has stated it (42.8 mW is the top's own share; release

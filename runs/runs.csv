@@ -79,7 +79,7 @@ signoff-9,2026-12-24,2f38294,epi_slice,release sign-off,15.5,0.0,11.0,0,0,,34820
 signoff-9,2026-12-24,2f38294,epi_top,release sign-off,0.7,0.0,5.9,0,0,,211834.5,76.13,75023,runs/signoff-9.rst
 signoff-10,2026-12-24,7c7b1bc,epi_slice,release sign-off,15.5,0.0,11.0,0,0,,34820.5,62.24,64361,runs/signoff-10.rst
 signoff-10,2026-12-24,7c7b1bc,epi_top,release sign-off,0.7,0.0,5.9,0,0,,211834.5,76.13,75023,runs/signoff-10.rst
-route-9/15,2026-12-24,90e2386,epi_top,repair stage,15.8,0.0,10.2,,0,,211834.5,,,runs/route-9.rst
-signoff-11,2026-12-24,90e2386,epi_top,sign-off (working build),8.0,0.0,7.2,0,0,,211834.5,,,runs/route-9.rst
+route-9/15,2026-12-24,4da1a7e,epi_top,repair stage,15.8,0.0,10.2,,0,,211834.5,,,runs/route-9.rst
+signoff-11,2026-12-24,4da1a7e,epi_top,sign-off (working build),8.0,0.0,7.2,0,0,,211834.5,,,runs/route-9.rst
 signoff-12,2026-12-25,7bfab50,epi_slice,release sign-off,15.5,0.0,11.0,0,0,,34820.5,62.24,64361,runs/signoff-12.rst
 signoff-12,2026-12-25,7bfab50,epi_top,release sign-off,8.0,0.0,7.2,0,0,,211834.5,,81081,runs/signoff-12.rst
