@@ -4,9 +4,10 @@
 include tools/layout.mk
 
 LAYOUT_BUILD ?= build
-# The routed repair loop's rounds were judged at 8 threads (Route 6), and a layout
-# repeats exactly at a fixed thread count, so the count is pinned.
-LAYOUT_THREADS ?= 8
+# A layout repeats exactly at a fixed thread count, so the count is pinned. Release
+# 1.7's layouts were judged at 6 threads (Hold 2); at 7 and 8 threads the same flow drew
+# trees whose mean and skew came out up to 6 ps and 23 ps higher.
+LAYOUT_THREADS ?= 6
 LAYOUT_DONT_USE ?= $(LAYOUT_BUILD)/cells/dont_use.txt
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 

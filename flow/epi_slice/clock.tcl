@@ -8,6 +8,18 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 estimate_parasitics -placement
 read_stage_constraints
 
+# SCAN ORDER
+# The chains placed by location are stitched again by clock arrival (scan library).
+restitch_by_clock $out_dir/scan_chains_place.txt scan_out $out_dir/scan_chains.txt
+repair_design_with_scan_enable
+
+# MEMORY CLOCKS
+# Each SRAM is clocked about 80 ps ahead of the registers' mean at SS, from a buffer of
+# its own (common library).
+clock_macros_early {fakeram_256x128 fakeram7_256x32} 80 BUFx12f_ASAP7_75t_L 20
+estimate_parasitics -placement
+read_stage_constraints
+
 # REPAIR
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 for {set chain 0} {$chain < 8} {incr chain} {
   stitch_chain [lindex $chains $chain] [[$block findBTerm "scan_in\[$chain\]"] getNet] [$block findBTerm "scan_out\[$chain\]"]
 }
-write_chains $out_dir/scan_chains.txt $chains
+write_chains $out_dir/scan_chains_place.txt $chains
 global_connect
 
 # REPAIR

@@ -32,9 +32,14 @@ foreach vt {R L SL} {
 }
 
 # MARGINS
-# Hold inside the slice reads a few ps worse in flat timing than alone. At 62% the
-# routed hold into the outlier-weight SRAMs' data pins fell 8.6 ps below its global-route
-# figure, and sign-off read it 4 ps lower again (-2.2 ps at a 10 ps margin), so the
-# margin covers both steps.
+# Hold inside the slice reads 4 to 6 ps worse in flat timing than alone, which the
+# margin covers. At 62% the routed hold into the outlier-weight SRAMs' data pins fell
+# 8.6 ps below its global-route figure, and sign-off read it 4 ps lower again (-2.2 ps
+# at a 10 ps margin); the SRAMs have a typical model only. Their checks alone keep the
+# 20 ps that every path had until Hold 1: the constraints' 8 ps of hold uncertainty
+# becomes 20 ps at the SRAMs' clock pins in the layout's session.
 set setup_margin 0
-set hold_margin 20
+set hold_margin 8
+set hold_guard {*u_macro/clk 20}
+# The slice has no repair stage after routing, so hold is repaired before it.
+set hold_repair_before_route 1

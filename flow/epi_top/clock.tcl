@@ -41,9 +41,23 @@ puts "clock trunk nets: $trunk_nets"
 estimate_parasitics -placement
 read_stage_constraints
 
+# SCAN ORDER
+# The chains placed by location are stitched again by clock arrival (scan library).
+restitch_by_clock $out_dir/scan_chains_place.txt scan_out $out_dir/scan_chains.txt
+repair_design_with_scan_enable
+
+# MEMORY CLOCKS
+# Each SRAM is clocked about 80 ps ahead of the registers' mean at SS, from a buffer of
+# its own (common library).
+clock_macros_early {fakeram7_256x256 fakeram7_128x64} 80 BUFx12f_ASAP7_75t_L 20
+estimate_parasitics -placement
+read_stage_constraints
+
 # REPAIR
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$hold_repair_before_route} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 

@@ -116,7 +116,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 set register_chain [lindex [order_chains $register_flops 1] 0]
 stitch_chain $register_chain [[$block findBTerm "scan_in\[8\]"] getNet] [$block findBTerm "scan_out\[8\]"]
 lappend chains $register_chain
-write_chains $out_dir/scan_chains.txt $chains
+write_chains $out_dir/scan_chains_place.txt $chains
 set stitched [expr {[llength $core_flops] + [llength $register_flops]}]
 if {$stitched != [llength [scan_flops]]} {
   error "[expr {[llength [scan_flops]] - $stitched}] scan flops are on neither clock"

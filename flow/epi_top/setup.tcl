@@ -48,3 +48,8 @@ foreach vt {R L SL} {
 # MARGINS
 set setup_margin 0
 set hold_margin 10
+# Hold is repaired on the routed layout only. Before routing, the estimates read the
+# paths between the slices and the top's registers 100 ps or more short of hold where
+# the routed layout had a few ps to find, and their chains of up to 15 buffers stood
+# on paths that needed one or none (Hold 1).
+set hold_repair_before_route 0

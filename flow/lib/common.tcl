@@ -245,6 +245,24 @@ proc read_stage_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::env(LAYOUT_SDC)
   set_propagated_clock [all_clocks]
+  apply_hold_guard
+}
+
+# HOLD GUARD
+# Repairs aim for hold_margin on every path. A level may name clock pins whose checks
+# need more (hold_guard in its setup: a pattern and the hold uncertainty to use there);
+# those pins get it in the layout's own session only, never in the constraints.
+proc apply_hold_guard {} {
+  if {![info exists ::hold_guard]} {
+    return
+  }
+  foreach {pattern uncertainty} $::hold_guard {
+    set pins [get_pins -quiet $pattern]
+    if {[llength $pins] == 0} {
+      error "hold guard: no pin matches $pattern"
+    }
+    set_clock_uncertainty -hold $uncertainty $pins
+  }
 }
 
 # TOOL OPTIONS
@@ -263,4 +281,77 @@ proc tool_routed_repair {setup_margin hold_margin extract_args route_args} {
 }
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
+}
+
+# EARLY MEMORY CLOCKS
+# The SRAM models ask for 50 ps of hold at every input, and the tree clocked the SRAMs
+# 45 to 95 ps after the registers that feed them, so every data, address and enable pin
+# needed a chain of hold buffers (Hold 1). Their inputs had 60 ps or more of setup to
+# spare at SS and their outputs 129 ps or more. Once the tree is built, each SRAM gets a
+# clock buffer of its own beside its clock pin, fed from the net up its branch (through
+# buffers only, never past a clock gate) whose arrival, with the buffer's delay, lies
+# nearest to the registers' mean less the advance asked for (ps, at the session's slow
+# corner). Hung on such a net directly, without the buffer, the SRAM's 25 fF pin at the
+# end of a long branch read 130 ps of slew at FF.
+proc clock_macros_early {masters advance master buffer_delay} {
+  set block [ord::get_db_block]
+  set sum 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set sum [expr {$sum + [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]}]
+      incr count
+    }
+  }
+  set target [expr {$sum / max(1, $count) - $advance}]
+  set buffer_master [[ord::get_db] findMaster $master]
+  set memories {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $masters [[$inst getMaster] getName]] >= 0} {
+      lappend memories $inst
+    }
+  }
+  set made 0
+  foreach inst $memories {
+    set clk [$inst findITerm clk]
+    set net [$clk getNet]
+    set best $net
+    set best_error [expr {abs([get_property [get_pins "[$inst getName]/clk"] arrival_max_rise] + $buffer_delay - $target)}]
+    while {1} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      set arrival [get_property [get_pins "[[$driver getInst] getName]/A"] arrival_max_rise]
+      set error [expr {abs($arrival + $buffer_delay - $target)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+      if {$arrival + $buffer_delay < $target} {
+        break
+      }
+    }
+    # The buffer stands just west of the pin, which lies on the SRAM's west edge.
+    set old [$clk getNet]
+    set pin_box [$clk getBBox]
+    set name "early_memory_clock_$made"
+    set cell [odb::dbInst_create $block $buffer_master $name]
+    set out [odb::dbNet_create $block "${name}_net"]
+    $out setSigType CLOCK
+    $clk disconnect
+    [$cell findITerm A] connect $best
+    [$cell findITerm Y] connect $out
+    $clk connect $out
+    set width [$buffer_master getWidth]
+    $cell setLocation [expr {[$pin_box xMin] - $width - 2 * [dbu_per_micron]}] [$pin_box yMin]
+    $cell setPlacementStatus PLACED
+    incr made
+    # A tree buffer left without a load goes.
+    remove_unloaded_buffers [list $old]
+  }
+  puts [format "memory clocks aimed at %.1f ps (registers' mean %.1f ps less %.1f ps): %d buffers" \
+    $target [expr {$target + $advance}] $advance $made]
+  return $made
 }

@@ -12,7 +12,9 @@ read_stage_constraints
 global_route -start_incremental
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$hold_repair_before_route} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/4_grt_congestion_repaired.rpt
 check_placement

@@ -189,3 +189,204 @@ proc clock_domain_flops {clock_port} {
   }
   return $flops
 }
+
+# SCAN ORDER BY CLOCK ARRIVAL
+# Chains are first stitched by location, before the clock tree exists, and a shift path
+# from a register on an early leaf to one on a late leaf then needs hold padding for the
+# whole difference (Hold 1: 8,128 of the top's hold buffers stood on shift paths). Once
+# the tree is built, each chain is stitched again through the same flops, between the
+# same head and tail: leaf by leaf from the latest clock arrival to the earliest, and
+# within a leaf from each flop to its nearest neighbour. A shift path then launches from
+# a register clocked no earlier than the one that captures it, except for a path into the
+# chain's first flop. Shift runs at 10 ns, so the paths' setup is not at stake.
+proc read_chain_file {file_name} {
+  set block [ord::get_db_block]
+  set chains {}
+  set file [open $file_name]
+  foreach line [split [read $file] "\n"] {
+    set words [lsearch -all -inline -not -exact [split [string trim $line] " "] {}]
+    if {[llength $words] == 0} {
+      continue
+    }
+    if {[lindex $words 0] ne "chain" || [llength $words] != [lindex $words 2] + 3} {
+      error "$file_name: not a chain line: [string range $line 0 80]"
+    }
+    set flops {}
+    foreach name [lrange $words 3 end] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || $inst eq ""} {
+        error "$file_name: no instance $name"
+      }
+      lappend flops $inst
+    }
+    lappend chains $flops
+  }
+  close $file
+  return $chains
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The pin on the last flop's output net that leads, through buffers alone, to the port.
+proc chain_tail_pin {port last} {
+  set pin $port
+  set net [$port getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      error "[$port getName]: no driver found on the way back to the chain"
+    }
+    set inst [$driver getInst]
+    if {$inst eq $last} {
+      return $pin
+    }
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      error "[$port getName]: reached [$inst getName], not the chain's last flop [$last getName]"
+    }
+    set pin [$inst findITerm A]
+    set net [$pin getNet]
+  }
+}
+
+proc clock_arrival_ps {inst} {
+  set pin [get_pins "[$inst getName]/CLK"]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    error "no clock arrival at [$inst getName]/CLK"
+  }
+  return $arrival
+}
+
+proc order_by_clock {flops start} {
+  set leaves [dict create]
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {leaf members} $leaves {
+    set sum 0.0
+    foreach inst $members {
+      set sum [expr {$sum + [clock_arrival_ps $inst]}]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $leaf $members]
+  }
+  set order {}
+  lassign $start x y
+  foreach item [lsort -real -decreasing -index 0 $keyed] {
+    set left [lindex $item 2]
+    while {[llength $left] > 0} {
+      set best -1
+      set best_distance 0
+      set index 0
+      foreach inst $left {
+        lassign [inst_center $inst] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set inst [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend order $inst
+      lassign [inst_center $inst] x y
+    }
+  }
+  if {[llength $order] > 1 && [is_sync_first_stage [lindex $order end]]} {
+    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+  }
+  return $order
+}
+
+# Buffers left without a load by the new stitching are removed, with any buffers before
+# them that then drive nothing.
+proc remove_unloaded_buffers {nets} {
+  set removed 0
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      if {[llength [$net getITerms]] != 1 || [$net getBTermCount] > 0} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      if {$input ne "NULL" && $input ne ""} {
+        lappend next $input
+      }
+    }
+    set nets $next
+  }
+  return $removed
+}
+
+proc restitch_by_clock {chains_file port_prefix out_file} {
+  set block [ord::get_db_block]
+  set chains [read_chain_file $chains_file]
+  set ordered {}
+  set freed {}
+  set index 0
+  foreach flops $chains {
+    set port [$block findBTerm "${port_prefix}\[$index\]"]
+    if {$port eq "NULL" || $port eq ""} {
+      error "no port ${port_prefix}\[$index\] for chain $index"
+    }
+    set first [lindex $flops 0]
+    set head_net [[$first findITerm SI] getNet]
+    set tail [chain_tail_pin $port [lindex $flops end]]
+    set head_driver [net_driver $head_net]
+    if {$head_driver ne ""} {
+      set start [inst_center [$head_driver getInst]]
+    } else {
+      set start [inst_center $first]
+    }
+    set order [order_by_clock $flops $start]
+    foreach inst $flops {
+      set scan_in [$inst findITerm SI]
+      set net [$scan_in getNet]
+      $scan_in disconnect
+      if {$net ne $head_net && $net ne "NULL" && $net ne ""} {
+        lappend freed $net
+      }
+    }
+    set net $head_net
+    foreach inst $order {
+      [$inst findITerm SI] connect $net
+      set net [output_net $inst QN]
+    }
+    # The tail may be the input of a port's own buffer, which is kept don't-touch.
+    set kept_inst ""
+    if {[string match *dbITerm* $tail] && [[$tail getInst] isDoNotTouch]} {
+      set kept_inst [$tail getInst]
+      $kept_inst setDoNotTouch 0
+    }
+    $tail disconnect
+    $tail connect $net
+    if {$kept_inst ne ""} {
+      $kept_inst setDoNotTouch 1
+    }
+    lappend ordered $order
+    incr index
+  }
+  set removed [remove_unloaded_buffers [lsort -unique $freed]]
+  puts "scan: [llength $chains] chains stitched again by clock arrival, $removed buffers left without a load removed"
+  write_chains $out_file $ordered
+  return $ordered
+}
