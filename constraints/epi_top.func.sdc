@@ -22,6 +22,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram7_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram7_128x64}]
 
+# Each arc of the slice's timing views already carries the slice's own 5% derates, so
+# the slices are not derated again here.
+set_timing_derate -early 1.0 -cell_delay [get_lib_cells */epi_slice]
+set_timing_derate -late 1.0 -cell_delay [get_lib_cells */epi_slice]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

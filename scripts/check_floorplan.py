@@ -351,7 +351,9 @@ def pin_edge(pin, die):
 def expected_edge(level, name):
     if level == "epi_slice":
         return "north" if name.startswith("north_psum") else "south"
-    if name == "scan_in[0]":
+    # The repair stage moves these scan inputs to the west edge beside slice 0's pins,
+    # where their paths into slice 0 meet the function mode's budget.
+    if name in ("scan_in[0]", "scan_in[2]"):
         return "west"
     for prefix, edge in (("north_", "north"), ("west_", "west"), ("south_", "south"), ("reg_", "east"),
                          ("scan_", "south"), ("clk", "south"), ("rst_n", "south")):

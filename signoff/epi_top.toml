@@ -161,3 +161,7 @@ name = [
   "u_west.slice_oact_valid[2]$_SDFF_PP0_", "u_west.slice_oact_valid[3]$_SDFF_PP0_",
 ]
 reason = "activation copies of slices 2 and 3 and the activation stream's group counter, clocked about 35 ps late on purpose so that the west inputs, which cross about 300 um of the band to them, meet their 475 ps budget"
+
+# DERATES
+[timing]
+depth_derates = "each arc of the slice's timing views carries the slice's own 5% derates, so the top leaves the four slice instances at 1.0 and every cell is derated once, as in the flat timing"

@@ -158,7 +158,9 @@ def test_first_scan_input_edge():
     sys.path.insert(0, os.path.join(ROOT, "scripts"))
     import check_floorplan
 
-    # The first scan input enters on the west edge beside slice 0; the others stay south.
+    # Scan inputs 0 and 2 enter on the west edge beside slice 0; the others stay south.
     assert check_floorplan.expected_edge("epi_top", "scan_in[0]") == "west"
+    assert check_floorplan.expected_edge("epi_top", "scan_in[2]") == "west"
     assert check_floorplan.expected_edge("epi_top", "scan_in[1]") == "south"
+    assert check_floorplan.expected_edge("epi_top", "scan_in[3]") == "south"
     assert check_floorplan.expected_edge("epi_slice", "scan_in[0]") == "south"

@@ -6,11 +6,11 @@ swap_scan_flops scan_en
 # The height holds a column of the three SRAMs (210 um) over the control rows at the
 # south edge, 856 rows in all. The width follows from the utilization of the plan,
 # 62% of cells, taps and SRAMs over the core of the routed slice. Repairs, the tree and
-# hold buffers grow the scan netlist with about ten taps a row by 5.5% up to the routed
-# layout (Route 2), so that estimate is sized to 58.8%. The die-area goal of 34,830 um2
-# then caps the width at 2790 sites, which leaves the routed slice at about 62.7%.
+# hold buffers grow the scan netlist with about ten taps a row by 3.2% up to the routed
+# layout (5.5% before the hold buffers were cut, Hold 2), so that estimate is sized to
+# 60.56% for about 62.5% routed. The die-area goal of 34,830 um2 caps the width.
 set core_height [expr {856 * $row_height}]
-set target_utilization 0.588
+set target_utilization 0.6056
 set area_goal 34830.0
 set cell_area 0.0
 set macro_area 0.0

@@ -333,7 +333,8 @@ proc clock_macros_early {masters advance master buffer_delay} {
         break
       }
     }
-    # The buffer stands just west of the pin, which lies on the SRAM's west edge.
+    # The buffer starts at the pin's west side and is legalized beside the SRAM, whose
+    # pins lie on its west edge or, where it is mirrored, its east edge.
     set old [$clk getNet]
     set pin_box [$clk getBBox]
     set name "early_memory_clock_$made"

@@ -13,25 +13,29 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 
-# FIRST SCAN INPUT
+# FIRST SCAN INPUTS
 # Slice 0's scan_in[0] has the longest path inside the slice of its chain inputs, and
 # from the pin on the south edge its wire ran 105 um past the list SRAMs and missed the
 # 475 ps budget of the function mode by 11 ps at SS. The pin moves here to the west edge
 # just above the band, beside slice 0's pin, and the buffers of its net go with it.
 # Placed so in the floorplan, the pin changed the global placement of the whole top,
-# whose three layouts missed by 135 to 305 ps (Route 6).
-proc move_first_scan_input {} {
+# whose three layouts missed by 135 to 305 ps (Route 6). Another scan input whose path
+# to slice 0 misses setup on the routed parasitics follows it, a row pair higher each
+# (scan_in[2], 7.6 ps short in Hold 2's layouts).
+proc move_scan_input {index rank} {
   set block [ord::get_db_block]
   set dbu [dbu_per_micron]
   set slice [$block findInst u_slice0]
-  if {[$block findBTerm {scan_in[0]}] eq "NULL" || $slice eq "NULL"} {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  if {$port eq "NULL" || $slice eq "NULL"} {
     return
   }
   lassign [$slice getLocation] slice_x band_top
   set band_top [expr {$band_top / double($dbu)}]
-  place_pin -pin_name {scan_in[0]} -layer M4 -location [list 0.0 [format %.3f [expr {$band_top + 0.3}]]] \
-    -force_to_die_boundary
-  set net [[$block findBTerm {scan_in[0]}] getNet]
+  set slice_pin_x [expr {($slice_x + ($index + 0.5) * [[$slice getMaster] getWidth] / 8.0) / double($dbu)}]
+  place_pin -pin_name "scan_in\[$index\]" -layer M4 \
+    -location [list 0.0 [format %.3f [expr {$band_top + 0.3 + 0.54 * $rank}]]] -force_to_die_boundary
+  set net [$port getNet]
   set moved {}
   while {$net ne "NULL"} {
     if {[$net getWire] ne "NULL"} {
@@ -47,17 +51,26 @@ proc move_first_scan_input {} {
     }
     set net $next
   }
-  # Each buffer goes to the band's top row, between the pin and slice 0's scan_in[0].
-  set step [expr {round(8.0 * $dbu / max(1, [llength $moved]))}]
+  # The buffers go to the band's top row, spread between the pin and slice 0's input.
+  set span [expr {max(8.0, $slice_pin_x - 1.0)}]
+  set step [expr {round($span * $dbu / max(1, [llength $moved]))}]
   set x [expr {round(1.0 * $dbu)}]
   foreach inst $moved {
-    $inst setLocation $x [expr {round(($band_top - 2.0) * $dbu)}]
+    $inst setLocation $x [expr {round(($band_top - 2.0 - 0.54 * $rank) * $dbu)}]
     $inst setPlacementStatus PLACED
     incr x $step
   }
-  puts "scan_in\[0\] moved to the west edge with [llength $moved] buffers"
+  puts "scan_in\[$index\] moved to the west edge with [llength $moved] buffers"
 }
-move_first_scan_input
+move_scan_input 0 0
+set rank 1
+for {set index 1} {$index < 8} {incr index} {
+  set path [lindex [find_timing_paths -from [get_ports "scan_in\[$index\]"] -path_delay max] 0]
+  if {$path ne "" && [get_property $path slack] < 0.0} {
+    move_scan_input $index $rank
+    incr rank
+  }
+}
 
 # SIZING
 # A driver is given the smallest cell of its kind and threshold with at least 1.5 times

@@ -196,7 +196,8 @@ proc clock_domain_flops {clock_port} {
 # whole difference (Hold 1: 8,128 of the top's hold buffers stood on shift paths). Once
 # the tree is built, each chain is stitched again through the same flops, between the
 # same head and tail: leaf by leaf from the latest clock arrival to the earliest, and
-# within a leaf from each flop to its nearest neighbour. A shift path then launches from
+# within a leaf from each flop to its nearest neighbour, between the chain's first and
+# last flops. A shift path then launches from
 # a register clocked no earlier than the one that captures it, except for a path into the
 # chain's first flop. Shift runs at 10 ns, so the paths' setup is not at stake.
 proc read_chain_file {file_name} {
@@ -300,9 +301,6 @@ proc order_by_clock {flops start} {
       lassign [inst_center $inst] x y
     }
   }
-  if {[llength $order] > 1 && [is_sync_first_stage [lindex $order end]]} {
-    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
-  }
   return $order
 }
 
@@ -351,13 +349,9 @@ proc restitch_by_clock {chains_file port_prefix out_file} {
     set first [lindex $flops 0]
     set head_net [[$first findITerm SI] getNet]
     set tail [chain_tail_pin $port [lindex $flops end]]
-    set head_driver [net_driver $head_net]
-    if {$head_driver ne ""} {
-      set start [inst_center [$head_driver getInst]]
-    } else {
-      set start [inst_center $first]
-    }
-    set order [order_by_clock $flops $start]
+    # The first and last flops stay where placement put them, beside the chain's head
+    # and its scan_out port, whose function-mode paths are timed.
+    set order [concat [list $first] [order_by_clock [lrange $flops 1 end-1] [inst_center $first]] [list [lindex $flops end]]]
     foreach inst $flops {
       set scan_in [$inst findITerm SI]
       set net [$scan_in getNet]
