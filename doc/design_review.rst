@@ -389,6 +389,78 @@ from the kit's tables and Elmore wire delays (about 15 ps of error).
      - Text corrected, and the SRAM load stated.
      - Specification, Clock trees.
 
+Review of the hold fixes
+------------------------
+
+The hold fixes of Hold 2 were worked by a reviewer who had no part in
+them, against the requirements, the trace of Hold 1 and the changed flow
+and constraints, on layout 15 of that series at FF in function and shift
+mode and at SS. Every hold class passed there (slice worst 11.1 ps, top
+13.7 ps, SRAM inputs 26.5 ps and 21.1 ps). The chains matched their lists
+with the same first and last flops, inversion parity and no chain ending
+on a synchronizer's first stage; every flop, gate and SRAM kept the clock
+gate above it; the SRAM guard stays in the layout's session while
+sign-off checks 8 ps; no SRAM path lost setup (worst +135.8 ps and
++201.3 ps). The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R33
+     - major
+     - The top missed setup at SS from ``scan_in[2]`` to slice 0 by 8.5 ps:
+       the register that the port budgets count from moved 48 ps later
+       with the deeper slice tree.
+     - ``scan_in[2]`` moves to the west edge beside slice 0 when its path
+       misses on the routed parasitics, as ``scan_in[0]`` does; the
+       floorplan check expects both there.
+     - Hold 2, layout 17 (router +12.9 ps); Sign-off 13's slack.
+   * - R34
+     - major
+     - The top still pads hold before routing: the router's setup repair
+       runs a hold pass of its own (2,500 of layout 15's 4,354 buffers),
+       and chains on the slices' outputs meet hold 13 to 17 ps past the
+       margin without their buffers.
+     - No option turns that pass off; a routed removal of such chains
+       (layout 18) found 12. The top's share stays open in
+       signoff/pending (hold-buffers-epi_top).
+     - ``scripts/hold_trace.tcl`` on layout 17.
+   * - R35
+     - minor
+     - The scan order holds on the clock stage's estimates only: on the
+       routed top 96 shift pairs capture more than 20 ps after their
+       launch (up to 112.6 ps, on the west table leaves), and the
+       specification said never.
+     - Specification corrected; the routed shift paths keep their hold
+       buffers (295 at the top, 156 in the slice).
+     - ``scripts/hold_trace.tcl`` on layout 17.
+   * - R36
+     - minor
+     - A commit message gave the trial layout's 2,357 and 3,936 hold
+       buffers, which the candidate layout does not have.
+     - Hold 2 gives each layout's own figures.
+     - Hold 2.
+   * - R37
+     - minor
+     - The SRAM clock buffer's comment put every SRAM clock pin on the
+       west edge; mirrored SRAMs have it on the east edge, and
+       legalization moved those buffers 1.2 to 4.0 um.
+     - Comment corrected; no timing effect was seen.
+     - Sign-off 13's clocks and electrical checks.
+   * - R38
+     - minor
+     - Stitching again left one inverter in the slice (``_068827_``)
+       without a load, because the cleanup removes only buffers.
+     - Not changed in release 1.7, where it would move the slice's
+       layout; listed as open.
+     - None.
+
 Not covered: the project's bench runs at LANES = 4 only. The write-back
 and the exponent stream at LANES = 3, whose 16-channel west beats do not
 line up with 12-lane blocks, now follow the interface note, and so does

@@ -9,9 +9,9 @@ what the block assumes of them, and which views it is handed over with.
 Placement and outline
 ---------------------
 
-* The outline is 635.796 x 333.18 um (1.908:1, 211,835 um2), computed by the
-  layout scripts from the slice's width, so it moves with the slice
-  (Placement 4).
+* The outline is 633.096 x 333.18 um (1.900:1, 210,935 um2), computed by the
+  layout scripts from the slice's width (147.96 um), so it moves with the
+  slice (Hold 2).
 * The partial-sum pins lie along the north edge, each slice's 128 bits above
   that slice. The west streams (tables, activations, exponents) lie on the
   west edge, the register port on the east edge between 85 and 97.2 um, and

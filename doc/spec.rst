@@ -547,6 +547,15 @@ and then slices 0 to 3; each slice has eight chains on its south edge. Chain
 8 holds the ``reg_clk`` flops alone, so no chain mixes clocks, and no chain
 ends on a synchronizer's first stage.
 
+A chain is first stitched by location and, once the clock tree is built,
+stitched again through the same flops between the same ends: leaf by leaf
+from the latest clock arrival to the earliest, and within a leaf from each
+flop to its nearest neighbour, keeping the first and last flops in place.
+By the clock stage's estimates a shift path then runs into a flop clocked
+no later than the one that launches it, except across leaves of equal
+arrival. The routed trees move some leaves, so the routed layouts keep 156
+hold buffers on shift paths in the slice and 295 at the top (Hold 2).
+
 Clock gates are integrated clock gates behind ``epi_clock_gate``, with the test
 enable on ``scan_en``. They gate the lane stages when no beat is in them, the
 gather registers, the table and configuration registers, the activation
@@ -632,6 +641,16 @@ Top
   without derates, which holds the registers clocked apart below (35 ps,
   and 70 ps for slice 3's copies).
 
+The SRAMs are clocked ahead of the registers at both levels. Their models
+ask for 50 ps of hold at every input, and the tree clocked them 45 to 95 ps
+after the registers that feed them, so every input pin took a chain of hold
+buffers (Hold 1). Once the tree is built, each SRAM gets a BUFx12f of its
+own beside its clock pin, fed from the net up its branch whose arrival lies
+nearest to the registers' mean less 80 ps at SS by the clock stage's
+estimates; routed, the SRAMs stand 52 ps (slice) and 56 ps (top) ahead of
+the registers' mean. The SRAMs' inputs had 60 ps or more of setup to spare
+at SS, and their outputs 129 ps or more.
+
 One group of interface registers is clocked apart on purpose. The
 activation copies of slices 2 and 3, which capture ``west_oact_data`` after
 300 to 340 um of the band, and the activation stream's group counter, which
@@ -669,16 +688,18 @@ Slice
 * Width from the area. The plan's 62% is the routed slice's utilization
   (cells, taps and SRAMs over the core). From the scan netlist with about
   ten taps a row (7,813 um2 of cells, 12,640 um2 of SRAM) to the routed
-  layout, repairs, the tree and hold buffers add about 5.5%, so the estimate
-  is sized to 58.8%. That would make the slice about 152 um wide, but the
-  die-area goal of 34,830 um2 caps it at 2790 sites, so W = 150.66 um
-  (34,820.5 um2) and the routed slice reaches 62.93% (Sign-off 2). A 10 ps
-  hold margin gave 62.10% at 150.336 um but left the outlier-weight SRAMs'
-  data pins 2.2 ps short of hold in sign-off, so the margin is 20 ps.
+  layout, repairs, the tree and hold buffers add about 3.2% since the hold
+  buffers were cut (5.5% before), so the estimate is sized to 60.56% and
+  the slice is 2740 sites wide (W = 147.96 um, 34,196 um2). The hold margin
+  is 8 ps on every path, which covers the 4 to 6 ps by which hold inside the
+  slice reads worse in flat timing than alone. The SRAMs' checks keep 20 ps:
+  at 62% the routed hold into the outlier-weight SRAMs' data pins fell
+  8.6 ps below its global-route figure and sign-off read it 4 ps lower
+  again, 2.2 ps short at a 10 ps margin.
 * The SRAM columns of lanes 0 and 3 are flush with the west and east edges,
   and those of lanes 1 and 2 stand back to back in the middle, each turned
   so that its pins (left edge, M4) face its lane's logic. Each pair of lanes
-  shares a channel of (W - 4 x 16.72 um)/2 = 41.89 um.
+  shares a channel of (W - 4 x 16.72 um)/2 = 40.54 um.
 * Rows stop 1.0 um (x) and 0.54 um (y) from each SRAM. In front of the pins a
   soft placement blockage leaves one M5 track for every four signal pins:
   3.2 um for a 256x128 (267 pins) and 1.0 um for a 256x32.
@@ -698,10 +719,10 @@ Top
   multiple of 0.432 um in x and 2.16 um in y, where sites and rows meet the
   M4 and M5 tracks (0.048 um), so the slice pins lie on the top's tracks.
   The channel c is therefore the widest step on that grid that stays within
-  10 um: for W = 150.66 um it is 9.612 um. The edges e start at 2.16 um and
+  10 um: for W = 147.96 um it is 9.72 um. The edges e start at 2.16 um and
   widen in steps of 0.432 um until the die is 1.9 times as wide as it is
-  tall, which 2.16 um already gives: 635.796 x 333.18 um, 1.908:1,
-  211,835 um2 against the goal of 216,000 um2 (Placement 4).
+  tall, which 6.048 um gives: 633.096 x 333.18 um, 1.900:1, 210,935 um2
+  against the goal of 216,000 um2 (Hold 2).
 * The band was 120.96 um (448 rows) while the statistics of all four slices
   met in one crossbar in the middle; at 97.2 um that layout overflowed the
   trial global route by 27,330 tracks. With the statistics kept by slice the

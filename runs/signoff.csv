@@ -3,18 +3,18 @@ epi_slice,bench_cycles,25798
 epi_slice,bench_lanes,16
 epi_slice,bench_psums_per_cycle,16
 epi_slice,bench_results_per_cycle,16
-epi_slice,cell_area_um2,8903.6
-epi_slice,core_area_um2,34820.5
-epi_slice,die_area_um2,34820.5
+epi_slice,cell_area_um2,8535.8
+epi_slice,core_area_um2,34196.5
+epi_slice,die_area_um2,34196.5
 epi_slice,excepted_endpoints,0
 epi_slice,exceptions,2
-epi_slice,hold_slack_ns,0.011032
+epi_slice,hold_slack_ns,0.011059
 epi_slice,period_ns,0.87
-epi_slice,power_mw,66.792
-epi_slice,setup_slack_ns,0.015493
+epi_slice,power_mw,66.48
+epi_slice,setup_slack_ns,0.022835
 epi_slice,synth_cells,48390
 epi_slice,timed_endpoints,43392
-epi_slice,wire_length_um,355090
+epi_slice,wire_length_um,387110
 epi_top,bench_cycles,25798
 epi_top,bench_lanes,16
 epi_top,bench_psums_per_cycle,16
