@@ -83,3 +83,21 @@ route-9/15,2026-12-24,4da1a7e,epi_top,repair stage,15.8,0.0,10.2,,0,,211834.5,,,
 signoff-11,2026-12-24,4da1a7e,epi_top,sign-off (working build),8.0,0.0,7.2,0,0,,211834.5,,,runs/route-9.rst
 signoff-12,2026-12-25,7bfab50,epi_slice,release sign-off,15.5,0.0,11.0,0,0,,34820.5,62.24,64361,runs/signoff-12.rst
 signoff-12,2026-12-25,7bfab50,epi_top,release sign-off,8.0,0.0,7.2,0,0,,211834.5,,81081,runs/signoff-12.rst
+hold-2/1,2026-12-25,7bfab50,epi_slice,route,17.1,0.0,7.9,,0,,34820.5,,,runs/hold-2.rst
+hold-2/1,2026-12-25,7bfab50,epi_top,repair stage,5.0,0.0,12.4,,0,,211834.5,,,runs/hold-2.rst
+hold-2/3,2026-12-25,7bfab50,epi_slice,route,12.9,0.0,7.2,,0,,34820.5,60.97,,runs/hold-2.rst
+hold-2/3,2026-12-25,7bfab50,epi_top,repair stage,17.9,0.0,10.8,,0,,211834.5,,,runs/hold-2.rst
+hold-2/4,2026-12-25,7bfab50,epi_top,repair stage,-29.2,-244.5,3.2,,0,,211834.5,,,runs/hold-2.rst
+hold-2/5,2026-12-25,7bfab50,epi_slice,route,25.4,0.0,9.3,,0,,34820.5,,,runs/hold-2.rst
+hold-2/6,2026-12-25,7bfab50,epi_top,repair stage,7.3,0.0,-0.8,,0,,211834.5,,,runs/hold-2.rst
+hold-2/8,2026-12-25,7bfab50,epi_top,repair stage,-18.9,-158.4,6.8,,0,,211834.5,,,runs/hold-2.rst
+hold-2/9,2026-12-25,7bfab50,epi_top,repair stage,-7.5,-20.7,1.3,,0,,211834.5,,,runs/hold-2.rst
+hold-2/13,2026-12-25,7bfab50,epi_slice,route,14.0,0.0,10.3,,0,,34196.5,62.30,,runs/hold-2.rst
+hold-2/13,2026-12-25,7bfab50,epi_top,repair stage,-71.0,-149.0,3.4,,0,,210934.9,,,runs/hold-2.rst
+hold-2/14,2026-12-25,7bfab50,epi_slice,route,24.4,0.0,10.9,,0,,34196.5,62.63,,runs/hold-2.rst
+hold-2/15,2026-12-25,7bfab50,epi_top,repair stage,-7.9,-7.9,13.3,,0,,210934.9,,,runs/hold-2.rst
+hold-2/16,2026-12-25,7bfab50,epi_top,repair stage,-7.6,-7.6,10.4,,0,,210934.9,,,runs/hold-2.rst
+hold-2/17,2026-12-25,7bfab50,epi_slice,route,15.8,0.0,11.1,,0,,34196.5,62.30,,runs/hold-2.rst
+hold-2/17,2026-12-25,7bfab50,epi_top,repair stage,12.9,0.0,12.9,,0,,210934.9,,,runs/hold-2.rst
+signoff-13,2026-12-25,7bfab50,epi_slice,sign-off (working build),22.8,0.0,11.1,0,0,,34196.5,62.30,,runs/hold-2.rst
+signoff-13,2026-12-25,7bfab50,epi_top,sign-off (working build),8.2,0.0,10.7,0,0,,210934.9,,,runs/hold-2.rst

@@ -19,17 +19,17 @@ epi_top,bench_cycles,25798
 epi_top,bench_lanes,16
 epi_top,bench_psums_per_cycle,16
 epi_top,bench_results_per_cycle,16
-epi_top,cell_area_um2,10464
-epi_top,core_area_um2,211835
-epi_top,die_area_um2,211835
+epi_top,cell_area_um2,9091.2
+epi_top,core_area_um2,210935
+epi_top,die_area_um2,210935
 epi_top,excepted_endpoints,284
 epi_top,exceptions,14
-epi_top,hold_slack_ns,0.007243
+epi_top,hold_slack_ns,0.010705
 epi_top,lane_efficiency,1
 epi_top,max_delays_ns,0.87
 epi_top,period_ns,0.87
-epi_top,power_mw,309.96
-epi_top,setup_slack_ns,0.008007
+epi_top,power_mw,307.36
+epi_top,setup_slack_ns,0.008246
 epi_top,synth_cells,45639
 epi_top,timed_endpoints,54890
-epi_top,wire_length_um,1.2674e+06
+epi_top,wire_length_um,1.1601e+06
