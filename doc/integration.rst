@@ -61,12 +61,17 @@ Clocks and resets
   them as registers clocked apart and holds the rest of the port registers
   to the 43.5 ps window around the mean.
 * The block's clock insertion, the mean arrival at the top's registers at
-  SS without derates, is 449.1 ps in release 1.6 (285.2 ps at FF), against
-  461.6 ps in releases 1.4 and 1.5 and 651.5 ps in release 1.3. The
-  registers arrive between 427.4 and 541.0 ps at SS; the slice pins are
-  reached at 195.3 ps (Sign-off 12).
-* ``scan_in[0]`` enters on the west edge just above the band, beside slice
-  0's first chain input; the other scan pins stay on the south edge.
+  SS without derates, is 475.8 ps in release 1.7 (303.2 ps at FF), against
+  449.1 ps in release 1.6, 461.6 ps in releases 1.4 and 1.5 and 651.5 ps in
+  release 1.3. The registers arrive between 458.7 and 566.1 ps at SS; the
+  slice pins are reached at 172.1 ps. The SRAMs are clocked ahead of the
+  registers (420.0 ps at the top, 224.8 ps in the slice against its
+  registers' 276.8 ps).
+* ``scan_in[0]`` and ``scan_in[2]`` enter on the west edge just above the
+  band, beside slice 0's chain inputs; the other scan pins stay on the south
+  edge. Each scan chain runs from the latest clock leaf to the earliest
+  between its first and last flops, so the order of the flops in a chain
+  differs from release 1.6's while its length and polarity are the same.
 * Both resets are synchronized inside the block. Each must be held low for
   at least 8 cycles of its own clock.
 * The register port crosses with a four-phase handshake inside the block; the
@@ -208,19 +213,17 @@ seen at this step.
 Status
 ------
 
-Release 1.6 is the run of ``make signoff SIGNOFF_FLAGS=--release`` on a
-clean clone of commit 7bfab50 (Sign-off 12). Against release 1.5 (commit
-7c7b1bc, Sign-off 10) the slice and the RTL are the same, and so are the
-slice's views; the top keeps its placement and gets a new clock trunk rule
-and repair stage (Route 9), so its layout, netlist and views are new. Both
-levels give SIGNOFF PASS, the slice with 29 checks passed and the top with
-30. The hand-off views were rebuilt and read back on the release build.
-The top's setup at SS passes by 8.0 ps and its hold by 7.2 ps; the 272
-registers clocked apart for pin timing are named under Clocks above and in
-the top's sign-off configuration. The block's own clock report meets the
-450 ps aimed at for the mean insertion (449.1 ps) but misses its skew bound
-of 110 ps (113.7 ps at the top and flat). That miss stays in the project's
-open items, so by the project's own rule the block is not counted as
-signed off, although the sign-off passes at both levels. The README gives
-each figure with its run and commit. Release 1.6 replaces releases 1.5, 1.4
-and 1.3.
+Release 1.7 is the run of ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of commit 19355d1 (Sign-off 14). The RTL is release 1.6's. The
+flow cuts the hold buffers at their cause (Hold 1, Hold 2): 3,146 in the
+slice and 3,267 at the top, against 7,827 and 17,892. The slice is narrower
+(147.96 um) to keep 62% routed utilization, so the outline, the slice's
+views and both layouts are new. Both levels give SIGNOFF PASS. The top's
+setup at SS passes by 8.2 ps and its hold by 10.7 ps; the slice's by
+22.8 ps and 11.1 ps. The block's own clock report misses the 450 ps aimed
+at for the mean insertion (475.8 ps) while the top's skew (107.3 ps) meets
+its bound, and the hold-buffer shares (5.7% and 5.5%) miss 5%. Those
+misses stay in the project's open items, so by the project's own rule the
+block is not counted as signed off, although the sign-off passes at both
+levels. The README gives each figure with its run and commit. Release 1.7
+replaces release 1.6.

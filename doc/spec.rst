@@ -670,9 +670,10 @@ below move with the cell count.
 
 The plan estimated 65,000 instances a slice and 35,000 at the top, about
 295,000 in all. At LANES = 4, the top of its range, synthesis gives 48,390
-cells a slice and 44,496 at the top, 238,056 over the hierarchy. Routed,
+cells a slice and 45,639 at the top, 239,199 over the hierarchy. Routed,
 without fill and decap cells but with taps and the repairs' buffers, the
-slice has 67,294 instances and the top 89,110, 358,286 in all, with 54
+slice has 59,862 instances and the top 66,236, 305,684 in all (release 1.7,
+Sign-off 14), with 54
 SRAMs (12 a slice, 6 at the top). The README names the runs.
 
 Slice

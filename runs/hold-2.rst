@@ -63,7 +63,7 @@ clock-insertion`` at SS without derates.
      - 3,146 (5.7% of 55,451)
    * - top hold buffers
      - 17,892 (24.0% of 74,419)
-     - 3,267 (5.5% of 59,663)
+     - 3,267 (5.5% of 59,602)
    * - slice setup / hold at sign-off (ps)
      - +15.5 / +11.0
      - +22.8 / +11.1
@@ -196,11 +196,22 @@ Layouts that did not decide the outcome
      - routed removal of chains that meet the margin without them
      - 12 buffers qualified; not kept
 
+Sign-off 13
+-----------
+
+The whole sign-off ran once on layout 17's working build before the
+release: the slice passed every check but the record, whose figures this
+layout changes (cell area 8,535.8 um2 against 8,903.6 um2, wire 387.1 mm
+against 355.1 mm); the top passed every check but the record (cell area
+9,091.2 um2 against 10,464 um2, wire 1.160 m against 1.267 m) and the
+levels check, which reads the slice's failed record. Setup at SS was
++22.8 ps (slice) and +8.2 ps (top), hold +11.1 ps and +10.7 ps, power
+66.48 mW and 307.36 mW. The sign-off record was then brought to these
+figures for the release run.
+
 Not run
 -------
 
-* The top's whole sign-off on layout 17 was run once before the release
-  (Sign-off 13); the slice's passed every check but the record, whose
-  figures this layout changes.
-* Three attempts at the hold-buffer share and at the mean are listed above;
-  both stay open in signoff/pending.
+* Layouts 2 to 18 got no whole sign-off; layout 17 got Sign-off 13.
+* The hold-buffer shares and the top's mean stay open in signoff/pending
+  after the attempts above.
