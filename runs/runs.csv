@@ -101,3 +101,5 @@ hold-2/17,2026-12-25,7bfab50,epi_slice,route,15.8,0.0,11.1,,0,,34196.5,62.30,,ru
 hold-2/17,2026-12-25,7bfab50,epi_top,repair stage,12.9,0.0,12.9,,0,,210934.9,,,runs/hold-2.rst
 signoff-13,2026-12-25,7bfab50,epi_slice,sign-off (working build),22.8,0.0,11.1,0,0,,34196.5,62.30,,runs/hold-2.rst
 signoff-13,2026-12-25,7bfab50,epi_top,sign-off (working build),8.2,0.0,10.7,0,0,,210934.9,,,runs/hold-2.rst
+signoff-14,2026-12-25,19355d1,epi_slice,release sign-off,22.8,0.0,11.1,0,0,,34196.5,62.30,59862,runs/signoff-14.rst
+signoff-14,2026-12-25,19355d1,epi_top,release sign-off,8.2,0.0,10.7,0,0,,210934.9,,66236,runs/signoff-14.rst
