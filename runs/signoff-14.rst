@@ -165,7 +165,8 @@ while the release run shared the machine. The first run stopped after
 busy" from the sign-off's own runner); the second run passed in 23 min
 30 s (exit 0), with the two clock rows of ``signoff/pending`` reported as
 open. The commits after 19355d1 change records, documents and pictures
-only.
+only; CI passed on commit 4fd56e2, which records this release, in 19 min
+21 s (exit 0).
 
 Not run
 -------
