@@ -146,6 +146,7 @@ module epi_top
   // outlier list
   logic [OUTLIERS-1:0] olist_valid;
   logic [OUTLIERS-1:0][11:0] olist_index;
+  logic [OUTLIERS-1:0][2:0] olist_first;
   logic [SLICES-1:0][OUTLIERS-1:0] slice_olist_valid;
   logic [SLICES-1:0][OUTLIERS-1:0][11:0] slice_olist_index;
 
@@ -308,6 +309,7 @@ module epi_top
     .north_credit(north_credit),
     .layer_start(layer_start),
     .layer_live(layer_live),
+    .layer_running(running | end_pending),
     .group_beats({layer_blocks, 2'b00}),
     .layer_groups(layer_groups),
     .group_loaded(group_loaded),
@@ -367,6 +369,7 @@ module epi_top
     .layer_list(layer_list),
     .olist_valid(olist_valid),
     .olist_index(olist_index),
+    .olist_first(olist_first),
     .slice_olist_valid(slice_olist_valid),
     .slice_olist_index(slice_olist_index)
   );
@@ -503,6 +506,7 @@ module epi_top
     .olo_data(slice_olo_data),
     .scale_buffer(scale_buffer),
     .olist_valid(olist_valid),
+    .olist_first(olist_first),
     .south_result_valid(south_result_valid),
     .south_result_data(south_result_data),
     .south_scale(south_scale),

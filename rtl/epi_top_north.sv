@@ -10,6 +10,7 @@ module epi_top_north
   output logic north_credit,
   input  logic layer_start,
   input  logic layer_live,
+  input  logic layer_running,               // from start until the layer's groups are drained
   input  logic [GROUP_BEATS_W-1:0] group_beats,
   input  logic [13:0] layer_groups,
   input  logic group_loaded,
@@ -18,10 +19,12 @@ module epi_top_north
   output logic beat_without_credit
 );
 
+  localparam int COUNT_W = GROUP_BEATS_W + 15;
+
   logic beat;
   logic credit_before;                      // north_credit of the previous cycle
-  logic [3:0] held;                         // credits the array held before the sampled beat
-  logic [3:0] outstanding;                  // credits granted and not yet spent
+  logic signed [COUNT_W-1:0] held;          // credits the array held before the sampled beat
+  logic signed [COUNT_W-1:0] outstanding;   // credits granted and not yet spent
   logic [GROUP_BEATS_W:0] available;        // beats of loaded groups not yet granted
   logic [GROUP_BEATS_W-1:0] granted;        // credits granted in the current group
   logic [13:0] groups_granted;              // groups whose every beat has a credit
@@ -42,8 +45,11 @@ module epi_top_north
 
   // ARRAY CREDIT MODEL
   // A credit can be spent from the cycle after north_credit, so each beat is checked against
-  // the credits given before the cycle in which it was sent
-  assign spent = beat & (held != 4'd0);
+  // the credits given before the cycle in which it was sent. In a layer every beat spends one,
+  // so a beat without credit takes the count below zero as it does in the array, and the
+  // layer's later grants bring both back level. A stray beat between layers spends only a
+  // credit that the array still holds.
+  assign spent = beat & (layer_running | (held > 0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -51,9 +57,9 @@ module epi_top_north
       outstanding <= '0;
       beat_without_credit <= 1'b0;
     end else begin
-      held <= held + {3'b0, credit_before} - {3'b0, spent};
-      outstanding <= outstanding + {3'b0, grant} - {3'b0, spent};
-      beat_without_credit <= beat & (held == 4'd0);
+      held <= held + COUNT_W'(credit_before) - COUNT_W'(spent);
+      outstanding <= outstanding + COUNT_W'(grant) - COUNT_W'(spent);
+      beat_without_credit <= beat & (held <= 0);
     end
   end
 
@@ -62,7 +68,7 @@ module epi_top_north
   // of the layer. A group counts from the cycle in which its last activation beat is at the
   // slice inputs.
   assign grant = layer_live
-               & (outstanding < 4'(CREDITS))
+               & (outstanding < COUNT_W'(CREDITS))
                & ((available != '0) | group_loaded)
                & (groups_granted != layer_groups);
 

@@ -12,6 +12,7 @@ module epi_top_olist
   input  logic [6:0] layer_list,
   output logic [OUTLIERS-1:0] olist_valid,
   output logic [OUTLIERS-1:0][11:0] olist_index,
+  output logic [OUTLIERS-1:0][2:0] olist_first,  // lowest used position of the same channel
   output logic [SLICES-1:0][OUTLIERS-1:0] slice_olist_valid,
   output logic [SLICES-1:0][OUTLIERS-1:0][11:0] slice_olist_index
 );
@@ -20,6 +21,7 @@ module epi_top_olist
   logic [63:0] low_rdata;
   logic [63:0] high_rdata;
   logic [127:0] entries;
+  logic [OUTLIERS-1:0][2:0] first_position;
   logic olist_clk;
 
   // Positions 0 to 3 in the first SRAM, 4 to 7 in the second
@@ -54,6 +56,20 @@ module epi_top_olist
   // LAYER LIST
   assign entries = {high_rdata, low_rdata};
 
+  // FIRST POSITIONS
+  // A slice reports a column only at its lowest used position, so a channel listed twice is
+  // copied at the south port from that position.
+  always_comb begin
+    for (int position = 0; position < OUTLIERS; position++) begin
+      first_position[position] = 3'(position);
+      for (int earlier = position - 1; earlier >= 0; earlier--) begin
+        if (!entries[16 * earlier + 15] && (entries[16 * earlier +: 12] == entries[16 * position +: 12])) begin
+          first_position[position] = 3'(earlier);
+        end
+      end
+    end
+  end
+
   epi_clock_gate u_olist_gate (
     .clk(clk),
     .enable(list_answer | ~rst_n),
@@ -67,12 +83,14 @@ module epi_top_olist
     if (!rst_n) begin
       olist_valid <= '0;
       olist_index <= '0;
+      olist_first <= '0;
       slice_olist_valid <= '0;
       slice_olist_index <= '0;
     end else begin
       for (int position = 0; position < OUTLIERS; position++) begin
         olist_valid[position] <= ~entries[16 * position + 15];
         olist_index[position] <= entries[16 * position +: 12];
+        olist_first[position] <= first_position[position];
         for (int slice = 0; slice < SLICES; slice++) begin
           slice_olist_valid[slice][position] <= ~entries[16 * position + 15];
           slice_olist_index[slice][position] <= entries[16 * position +: 12];

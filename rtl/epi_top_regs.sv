@@ -216,10 +216,11 @@ module epi_top_regs
     end
   end
 
-  // Held until the register side has seen the acknowledge, so it has no reset
+  // Held until the register side has taken it, through a core reset too, so it loads only
+  // with an answer and has no reset
   epi_clock_gate u_answer_gate (
     .clk(clk),
-    .enable(answer_ready | ~rst_n),
+    .enable(answer_ready),
     .test_enable(scan_en),
     .gated_clk(answer_clk)
   );

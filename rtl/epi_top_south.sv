@@ -18,6 +18,7 @@ module epi_top_south
   // scales by group parity, and the layer's list
   input  logic [1:0][63:0] scale_buffer,
   input  logic [OUTLIERS-1:0] olist_valid,
+  input  logic [OUTLIERS-1:0][2:0] olist_first,
 
   // port
   output logic south_result_valid,
@@ -36,6 +37,8 @@ module epi_top_south
   logic [TOTAL_LANES-1:0] lane_valid;
   logic [TOTAL_LANES-1:0][2:0] lane_pos;
   logic [TOTAL_LANES-1:0][15:0] lane_data;
+  logic [OUTLIERS-1:0] reported_hit;
+  logic [OUTLIERS-1:0][15:0] reported_data;
   logic [OUTLIERS-1:0] position_hit;
   logic [OUTLIERS-1:0][15:0] position_data;
   logic [3:0][OUTLIERS-1:0][15:0] collected;
@@ -92,15 +95,23 @@ module epi_top_south
   end
 
   always_comb begin
-    position_hit = '0;
-    position_data = '0;
+    reported_hit = '0;
+    reported_data = '0;
     for (int position = 0; position < OUTLIERS; position++) begin
       for (int lane = 0; lane < TOTAL_LANES; lane++) begin
         if (lane_valid[lane] && (lane_pos[lane] == 3'(position))) begin
-          position_hit[position] = 1'b1;
-          position_data[position] = position_data[position] | lane_data[lane];
+          reported_hit[position] = 1'b1;
+          reported_data[position] = reported_data[position] | lane_data[lane];
         end
       end
+    end
+  end
+
+  // A channel listed again takes the value reported at its first position
+  always_comb begin
+    for (int position = 0; position < OUTLIERS; position++) begin
+      position_hit[position] = reported_hit[olist_first[position]];
+      position_data[position] = reported_data[olist_first[position]];
     end
   end
 
