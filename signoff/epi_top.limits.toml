@@ -79,16 +79,16 @@ load_ff = 5.0
 
 [[goal]]
 figure = "bench_min_psums_per_cycle"
-min = 15.8
+min = 16.0
 
 [[goal]]
 figure = "bench_min_results_per_cycle"
-min = 15.8
+min = 16.0
 
 [[goal]]
 figure = "lane_efficiency"
 value = "bench_min_psums_per_cycle / bench_lanes"
-min = 0.99
+min = 1.0
 
 [[goal]]
 figure = "die_area_um2"
