@@ -85,9 +85,9 @@ reason = "no writable register field lies above bit 15 (interface note, Register
 # REGISTERS CLOCKED APART
 # The activation copies of slices 2 and 3 (bits 256 to 511 of the copies) capture the
 # west inputs after 300 to 340 um of the band, and the stream's group counter stands
-# 300 um from the west pins. The top's repair stage clocks them about 35 ps after their
-# leaves, from a buffer of their own on each leaf, which moves that time from their
-# outputs to their inputs (specification, Clocks and resets; integration notes, Clocks).
+# 300 um from the west pins. The top's repair stage clocks them later than their leaves,
+# from buffers of their own on each leaf, which moves that time from their outputs to
+# their inputs (specification, Clocks and resets; integration notes, Clocks).
 [[timing.offset]]
 name = [
   "u_west.slice_oact_data[256]$_DFFE_PP_", "u_west.slice_oact_data[257]$_DFFE_PP_", "u_west.slice_oact_data[258]$_DFFE_PP_", "u_west.slice_oact_data[259]$_DFFE_PP_",
@@ -122,6 +122,15 @@ name = [
   "u_west.slice_oact_data[372]$_DFFE_PP_", "u_west.slice_oact_data[373]$_DFFE_PP_", "u_west.slice_oact_data[374]$_DFFE_PP_", "u_west.slice_oact_data[375]$_DFFE_PP_",
   "u_west.slice_oact_data[376]$_DFFE_PP_", "u_west.slice_oact_data[377]$_DFFE_PP_", "u_west.slice_oact_data[378]$_DFFE_PP_", "u_west.slice_oact_data[379]$_DFFE_PP_",
   "u_west.slice_oact_data[380]$_DFFE_PP_", "u_west.slice_oact_data[381]$_DFFE_PP_", "u_west.slice_oact_data[382]$_DFFE_PP_", "u_west.slice_oact_data[383]$_DFFE_PP_",
+  "u_west.groups_left[0]$_SDFFE_PP0P_", "u_west.groups_left[1]$_SDFFE_PP0P_", "u_west.groups_left[2]$_SDFFE_PP0P_", "u_west.groups_left[3]$_SDFFE_PP0P_",
+  "u_west.groups_left[4]$_SDFFE_PP0P_", "u_west.groups_left[5]$_SDFFE_PP0P_", "u_west.groups_left[6]$_SDFFE_PP0P_", "u_west.groups_left[7]$_SDFFE_PP0P_",
+  "u_west.groups_left[8]$_SDFFE_PP0P_", "u_west.groups_left[9]$_SDFFE_PP0P_", "u_west.groups_left[10]$_SDFFE_PP0P_", "u_west.groups_left[11]$_SDFFE_PP0P_",
+  "u_west.groups_left[12]$_SDFFE_PP0P_", "u_west.groups_left[13]$_SDFFE_PP0P_", "u_west.slice_oact_valid[2]$_SDFF_PP0_",
+]
+reason = "activation copies of slice 2 and the activation stream's group counter, clocked about 35 ps late on purpose from one buffer of their own behind their leaves, so that the west inputs, which cross about 300 um of the band to them, meet their 475 ps budget"
+
+[[timing.offset]]
+name = [
   "u_west.slice_oact_data[384]$_DFFE_PP_", "u_west.slice_oact_data[385]$_DFFE_PP_", "u_west.slice_oact_data[386]$_DFFE_PP_", "u_west.slice_oact_data[387]$_DFFE_PP_",
   "u_west.slice_oact_data[388]$_DFFE_PP_", "u_west.slice_oact_data[389]$_DFFE_PP_", "u_west.slice_oact_data[390]$_DFFE_PP_", "u_west.slice_oact_data[391]$_DFFE_PP_",
   "u_west.slice_oact_data[392]$_DFFE_PP_", "u_west.slice_oact_data[393]$_DFFE_PP_", "u_west.slice_oact_data[394]$_DFFE_PP_", "u_west.slice_oact_data[395]$_DFFE_PP_",
@@ -154,13 +163,9 @@ name = [
   "u_west.slice_oact_data[500]$_DFFE_PP_", "u_west.slice_oact_data[501]$_DFFE_PP_", "u_west.slice_oact_data[502]$_DFFE_PP_", "u_west.slice_oact_data[503]$_DFFE_PP_",
   "u_west.slice_oact_data[504]$_DFFE_PP_", "u_west.slice_oact_data[505]$_DFFE_PP_", "u_west.slice_oact_data[506]$_DFFE_PP_", "u_west.slice_oact_data[507]$_DFFE_PP_",
   "u_west.slice_oact_data[508]$_DFFE_PP_", "u_west.slice_oact_data[509]$_DFFE_PP_", "u_west.slice_oact_data[510]$_DFFE_PP_", "u_west.slice_oact_data[511]$_DFFE_PP_",
-  "u_west.groups_left[0]$_SDFFE_PP0P_", "u_west.groups_left[1]$_SDFFE_PP0P_", "u_west.groups_left[2]$_SDFFE_PP0P_", "u_west.groups_left[3]$_SDFFE_PP0P_",
-  "u_west.groups_left[4]$_SDFFE_PP0P_", "u_west.groups_left[5]$_SDFFE_PP0P_", "u_west.groups_left[6]$_SDFFE_PP0P_", "u_west.groups_left[7]$_SDFFE_PP0P_",
-  "u_west.groups_left[8]$_SDFFE_PP0P_", "u_west.groups_left[9]$_SDFFE_PP0P_", "u_west.groups_left[10]$_SDFFE_PP0P_", "u_west.groups_left[11]$_SDFFE_PP0P_",
-  "u_west.groups_left[12]$_SDFFE_PP0P_", "u_west.groups_left[13]$_SDFFE_PP0P_",
-  "u_west.slice_oact_valid[2]$_SDFF_PP0_", "u_west.slice_oact_valid[3]$_SDFF_PP0_",
+  "u_west.slice_oact_valid[3]$_SDFF_PP0_",
 ]
-reason = "activation copies of slices 2 and 3 and the activation stream's group counter, clocked about 35 ps late on purpose so that the west inputs, which cross about 300 um of the band to them, meet their 475 ps budget"
+reason = "activation copies of slice 3, clocked about 70 ps late on purpose from two buffers of their own in a row behind their leaves, so that the west inputs, which cross about 340 um of the band to them, meet their 475 ps budget"
 
 # DERATES
 [timing]
