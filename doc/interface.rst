@@ -9,7 +9,8 @@ instances. The arithmetic behind the data is in the specification
 
 All core-side ports are sampled and driven on the rising edge of ``clk``.
 The register port is on ``reg_clk``. A transfer on a valid/ready pair happens
-in a cycle in which both are high.
+in a cycle in which both are high. A partner keeps an offered word or beat,
+with its valid, until it is taken.
 
 Lane counts
 -----------
@@ -125,7 +126,10 @@ credits of a layer come one a cycle once the first group's activations and
 input scales are in the slices. Full rate at the smallest N (two column
 blocks) assumes that the loader sends a group's five activation beats in
 consecutive cycles and that the array sends a beat in the cycle after it
-sees a credit; slower partners lower the rate there and only there. A beat
+sees a credit; slower partners lower the rate there and only there. From
+N = 4L on, the rate stays at L a cycle with an array that sends within four
+cycles of seeing a credit and a loader that leaves up to one idle cycle
+between beats. A beat
 sent without a credit is taken, but sets ``ERROR.beat_without_credit``, and
 its result is undefined.
 
@@ -412,8 +416,10 @@ Clock, reset and test
 Registers
 ---------
 
-Registers are 32 bits at byte addresses. Unmapped addresses read zero and
-ignore writes. No read has a side effect.
+Registers are 32 bits at byte addresses. Only the listed addresses are
+mapped, so an address that is not a multiple of 4 is unmapped. Unmapped
+addresses and bits outside a register's fields read zero and ignore writes.
+No read has a side effect.
 
 .. list-table::
    :header-rows: 1
@@ -436,8 +442,9 @@ ignore writes. No read has a side effect.
    * - 0x08
      - ``STATUS``
      - RO
-     - [0] tables open, [1] running, [2] write-back busy, [3] exponent
-       stream busy, [4] bank being streamed, [5] end pending
+     - [0] tables open, [1] running (clear while an end is pending),
+       [2] write-back busy, [3] exponent stream busy, [4] bank being
+       streamed, [5] end pending
      - 0x1
    * - 0x0C
      - ``ERROR``
@@ -485,17 +492,20 @@ ignore writes. No read has a side effect.
    * - 0x2C
      - ``STAT_DATA``
      - RO
-     - [15:0] weight maximum, [31:16] activation maximum of that entry
+     - [15:0] weight maximum and [31:16] activation maximum of that entry,
+       undefined for a channel without an entry
      - none
    * - 0x30
      - ``BEATS``
      - RO
-     - [23:0] beats accepted in the current layer
+     - [23:0] beats accepted in the current layer, kept after the layer
+       ends until the next start
      - 0
    * - 0x34
      - ``GROUPS``
      - RO
-     - [15:0] groups drained in the current layer
+     - [15:0] groups drained in the current layer, kept after the layer
+       ends until the next start
      - 0
 
 Configuration registers (``COLUMNS`` to ``ALPHA``) can be written at any time.
@@ -626,7 +636,11 @@ Both resets are active low and are taken through a two-flop synchronizer in
 their own domain. ``rst_n`` is then distributed through two more register
 stages (top and slice), so the core is in reset from the third to the fifth
 rising edge of ``clk`` after ``rst_n`` falls, until the same number of edges
-after it rises. Each reset must be held low for at least 8 cycles of its own
+after it rises. ``reg_rst_n`` then passes one more register, so the register
+side takes its reset at the fourth rising edge of ``reg_clk`` that samples it
+low and runs again from the fourth that samples it high. A ``reg_ack`` that
+falls due before then is still given, whether or not ``reg_req`` is still
+high. Each reset must be held low for at least 8 cycles of its own
 clock. That covers the synchronizer, the distribution and the clock gates,
 which pass the clock while their domain is in reset.
 
@@ -636,15 +650,17 @@ which pass the clock while their domain is in reset.
    * - reset
      - effect
    * - ``rst_n`` alone
-     - layer state to TABLES, configuration and error registers to zero,
-       credits, activations, a held table word, staging contents, all
+     - layer state to TABLES, configuration registers, ``STAT_INDEX`` and
+       ``ERROR`` to zero, credits, activations, a held table word,
+       staging contents, all
        pending results, the write-back and every exponent stream (running or
        waiting) dropped; the SRAM contents are kept but the layer must be
        configured and its tables loaded again; the array must reset its
        credit count with the block
    * - ``reg_rst_n`` alone
      - the register side returns to idle; a request in flight is not
-       acknowledged and must be repeated; core registers are kept
+       acknowledged and must be repeated unless its ``reg_ack`` falls due
+       before the register side takes the reset; core registers are kept
    * - both
      - both of the above
 
@@ -707,7 +723,8 @@ acknowledge level):
      - no effect on the finished transfer
      - no effect on the finished transfer
 
-In every case a reset never produces a ``reg_ack`` without a request, and a
+Apart from a ``reg_ack`` that falls due before the register side takes its
+reset, a reset never produces a ``reg_ack`` without a request, and a
 side leaves reset idle and starts its next handshake only when it sees the
 other side idle.
 

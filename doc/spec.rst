@@ -542,8 +542,8 @@ The minimum length of each reset is 8 cycles of its clock (interface note).
 Scan and clock gating
 ---------------------
 
-Every flop is a scan flop. Eight core chains each run through a top segment
-and then slices 0 to 3; each slice has eight chains on its south edge. Chain
+Every flop is a scan flop. Eight core chains each run through slices 0 to 3
+and then a top segment; each slice has eight chains on its south edge. Chain
 8 holds the ``reg_clk`` flops alone, so no chain mixes clocks, and no chain
 ends on a synchronizer's first stage.
 
