@@ -672,9 +672,12 @@ which pass the clock while their domain is in reset.
    * - phase
      - outcome
    * - TABLES, during a table load
-     - a weight-maxima word is dropped whole when ``rst_n`` falls at the
-       clock edge that takes it or at the next one, and written whole when it
-       falls two or more edges later
+     - a weight-maxima word taken at clock edge T is dropped whole when the
+       first rising edge of ``clk`` that samples ``rst_n`` low is T + 2 or
+       earlier, dropped or written whole when it is T + 3 or T + 4, and
+       written whole when it is T + 5 or later; at LANES = 3 a word at T + 3
+       or T + 4 can also be written in some statistics units and not in
+       others, because a later word shares only some of its units
    * - TABLES, a weight-maxima word held for a stream
      - the word is dropped; ``west_tbl_ready`` is high once the core leaves
        reset
