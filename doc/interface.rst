@@ -129,9 +129,8 @@ consecutive cycles and that the array sends a beat in the cycle after it
 sees a credit; slower partners lower the rate there and only there. From
 N = 4L on, the rate stays at L a cycle with an array that sends within four
 cycles of seeing a credit and a loader that leaves up to one idle cycle
-between beats. A beat
-sent without a credit is taken, but sets ``ERROR.beat_without_credit``, and
-its result is undefined.
+between beats. A beat sent without a credit is taken, but sets
+``ERROR.beat_without_credit``, and its result is undefined.
 
 West (weight loader and activation buffer)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

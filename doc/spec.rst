@@ -335,6 +335,14 @@ and none is left over at the end of a layer. Since the epilogue
 never stalls a beat, a credit is a reserved place, returned as the beat is
 taken; the loop through the array is about four cycles, well inside 15.
 
+The logic keeps a copy of the array's count, signed and as wide as a layer's
+beats. Every beat taken while a layer runs spends one from it, so a beat
+sent without a credit takes the copy below zero as it takes the array's
+count, and the layer's later grants bring both back level. A beat taken
+between layers spends only a credit that the array still holds.
+``ERROR.beat_without_credit`` is set by every beat that meets no credit in
+the copy.
+
 Token scale loop
 ----------------
 
@@ -495,7 +503,11 @@ start. At start the top reads the layer's outlier list and sends it with the
 layer's configuration to the slices. ``OUTLIERS`` is the number of outlier
 terms in the layer's own dot product and nothing else. The list names the
 channels that leave in BF16, and each of its positions is used or empty by
-its own flag, whatever ``OUTLIERS`` holds.
+its own flag, whatever ``OUTLIERS`` holds. A channel may stand at several
+used positions. A slice reports a column at its lowest used position only,
+so the top notes for each position the lowest used position of the same
+channel as it reads the list, and the south port fills every such position
+from that one.
 
 At end, once every group is drained, the exponent unit copies the layer's N,
 ``ALPHA``, bank and outlier list, reads that bank, computes the exponents of
@@ -527,7 +539,8 @@ The register port crosses with a four-phase level handshake. The request
 level goes into ``clk`` through a two-flop synchronizer and the acknowledge
 level back into ``reg_clk`` the same way. Address and data are held in the
 ``reg_clk`` domain while the request is up, and read data is held in the
-``clk`` domain until the acknowledge is seen. These holding registers have no
+``clk`` domain, through a core reset too, until the register side has taken
+it. These holding registers have no
 reset and load only at their step of the handshake. The core clears its
 acknowledge level only once it sees the request low. After either reset, a
 side starts a new transfer only when it sees the other side idle.
