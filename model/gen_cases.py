@@ -691,6 +691,49 @@ def case_credits():
             plain_layer(96, 4, outliers=2, layer=54, bank=0, seed=75, listed=4, hashed=False)]
 
 
+def case_duplicates():
+    """Outlier lists that name one channel at more than one used position.
+
+    Every used position carries the value of its channel. The second list gives bits [14:12]
+    to one of the repeats, names a channel beyond N twice and repeats a listed channel behind an
+    empty flag, which must stay zero. All listed channels lie inside the layer at every lane
+    count, so fit() would move none of them.
+    """
+    first = Layer(32, 8, outliers=0, layer=9, bank=0, alpha=128, seed=111)
+    first.column_words(first.random_columns(exclude=0.0))
+    first.weight_maxima(first.random_maxima())
+    first.listed = [3, 7, EMPTY, EMPTY, EMPTY, 3, EMPTY, 7]
+    first.tables.append((0x3000 | 9, pack(first.listed, 16)))
+    first.random_stimulus(hashed=False)
+    first.stats_to_check(4)
+
+    second = Layer(64, 8, outliers=3, layer=10, bank=1, alpha=96, seed=112)
+    second.column_words(second.random_columns(exclude=0.0))
+    second.weights(second.random_weights())
+    second.weight_maxima(second.random_maxima())
+    second.listed = [EMPTY | 12, 0xFFF, 12, 0x2000 | 25, 25, 0x7000 | 12, 0xFFF, 12]
+    second.tables.append((0x3000 | 10, pack(second.listed, 16)))
+    second.random_stimulus(hashed=False)
+    second.stats_to_check(4)
+    return [first, second]
+
+
+def repeats_shown(layer, result):
+    """True when every used position of a channel inside the layer carries a nonzero value."""
+    columns = layer.cfg["columns"]
+    for beat in result.outliers:
+        for position, entry in enumerate(layer.listed):
+            if not entry & EMPTY and (entry & 0xFFF) < columns and not (beat >> (16 * position)) & 0x7FFF:
+                return False
+    return bool(result.outliers)
+
+
+def case_uncredited():
+    """Layers of two column blocks and 16 groups, in which the array sends one beat without a credit."""
+    return [plain_layer(32, 64, outliers=0, layer=80 + index, bank=index % 2, seed=121 + index, listed=2)
+            for index in range(3)]
+
+
 def case_passes():
     """Three passes of one layer on the same data, with the loader folding each pass's exponents.
 
@@ -1092,6 +1135,10 @@ def main():
     assert any(streams[0].exponents)
     assert streams[11].exponents == streams[13].exponents and streams[12].exponents == streams[14].exponents
     assert streams[11].exponents != streams[12].exponents[:len(streams[11].exponents)]
+    duplicates = case_duplicates()
+    results = write_case("duplicates", duplicates)
+    assert all(repeats_shown(layer, result) for layer, result in zip(duplicates, results))
+    write_case("uncredited", case_uncredited())
     write_case("sustain32", [plain_layer(32, 128, seed=51, listed=4)])
     write_case("sustain256", [plain_layer(256, 64, seed=52, listed=6)])
     workload = Layer(4096, 64, outliers=8, layer=0, bank=0, alpha=128, seed=53)

@@ -122,10 +122,12 @@ module epi_tb;
   string case_dir = "tests/cases";
 
   string last_message = "";
+  string first_message = "";
 
   // Repeats of the previous message are counted but not printed.
   function automatic void fail(string message);
     errors++;
+    if (errors == 1) first_message = message;
     if (errors <= 60 && message != last_message)
       $display("ERROR %0.3f ns cycle %0d [%s]: %s", $realtime, cycle, test_name, message);
     last_message = message;
@@ -138,7 +140,7 @@ module epi_tb;
     end else begin
       $display("%0d errors", errors);
       $display("BENCH FAIL");
-      $error("epi_tb: %0d errors in test %s", errors, test_name);
+      $error("epi_tb: %0d errors in test %s, the first: %s", errors, test_name, first_message);
     end
     $finish;
   endtask
@@ -155,6 +157,7 @@ module epi_tb;
   bit reg_judge = 1'b0;
   int south_grace = 0;
   bit south_ignore = 1'b0;
+  int unchecked_group = -1;                 // group whose result and outlier beats are not compared
   bit start_issued = 1'b0;
   bit tables_closed = 1'b0;
   bit tables_held_open = 1'b0;
@@ -208,6 +211,7 @@ module epi_tb;
   int act_scale_delay = 0;                  // before every input-scale beat
   int act_planned = -1;
   longint act_due = 0;
+  int act_group_limit = -1;                 // groups offered before the loader stops
 
   // array
   bit psum_go = 1'b0;
@@ -219,6 +223,8 @@ module epi_tb;
   int psum_groups_done = 0;
   bit stray_beat = 1'b0;
   bit stray_driven = 1'b0;
+  int psum_stop = -1;                       // first beat of the layer that the array holds back
+  bit uncredited_beat = 1'b0;               // the next beat of the layer goes out, credit or not
   longint first_psum_cycle = 0;
   longint last_psum_cycle = 0;
 
@@ -377,6 +383,28 @@ module epi_tb;
     return -1;
   endfunction
 
+  // A position of the outlier beats, with the channel that the case's list word names there.
+  function automatic string list_position(int position);
+    logic [127:0] entries;
+    bit found;
+    string text;
+    found = 1'b0;
+    for (int i = 0; i < tbl_count; i++) begin
+      if (tbl_mem[i][143:128] == (16'h3000 | 16'(layer_list))) begin
+        entries = tbl_mem[i][127:0];
+        found = 1'b1;
+      end
+    end
+    text = $sformatf("position %0d", position);
+    if (!found || position < 0) return text;
+    if (entries[16 * position + 15]) return {text, " (empty)"};
+    text = {text, $sformatf(" (channel %0d", entries[16 * position +: 12])};
+    for (int other = 0; other < 8; other++)
+      if (other != position && !entries[16 * other + 15] && entries[16 * other +: 12] == entries[16 * position +: 12])
+        text = {text, $sformatf(", also at position %0d", other)};
+    return {text, ")"};
+  endfunction
+
   function automatic string result_field(logic [143:0] seen, logic [143:0] expected, int block);
     int lane;
     lane = first_wrong(seen[127:0], expected[127:0], 8, TOTAL_LANES);
@@ -400,7 +428,7 @@ module epi_tb;
       end else begin
         expected = res_mem[res_idx];
         seen = {south_scale, 128'(south_result_data)};
-        if (seen !== expected) begin
+        if (seen !== expected && res_idx / beats_per_group != unchecked_group) begin
           group = res_idx / beats_per_group;
           place = res_idx % beats_per_group;
           fail($sformatf("result beat %0d (group %0d block %0d token %0d), %s: scale %h data %h, expected scale %h data %h",
@@ -417,9 +445,9 @@ module epi_tb;
       if (olo_idx >= olo_count) begin
         fail($sformatf("unexpected outlier beat %h", south_outlier_data));
       end else begin
-        if (south_outlier_data !== olo_mem[olo_idx])
-          fail($sformatf("outlier beat %0d (group %0d token %0d), first wrong position %0d: %h, expected %h", olo_idx,
-                         olo_idx / 4, olo_idx % 4, first_wrong(south_outlier_data, olo_mem[olo_idx], 16, 8),
+        if (south_outlier_data !== olo_mem[olo_idx] && olo_idx / 4 != unchecked_group)
+          fail($sformatf("outlier beat %0d (group %0d token %0d), first wrong %s: %h, expected %h", olo_idx,
+                         olo_idx / 4, olo_idx % 4, list_position(first_wrong(south_outlier_data, olo_mem[olo_idx], 16, 8)),
                          south_outlier_data, olo_mem[olo_idx]));
         if (res_idx < (olo_idx / 4 + 1) * beats_per_group)
           fail($sformatf("outlier beat %0d before the last result beat of its group", olo_idx));
@@ -623,7 +651,14 @@ module epi_tb;
       stray_driven = 1'b1;
       north_psum_valid <= 1'b1;
       north_psum_data <= {TOTAL_LANES{32'h0001_0000}};
-    end else if (rst_n && psum_go && credits > 0 && psum_sent < layer_beats && random_range(99) >= psum_gap_pct) begin
+    end else if (uncredited_beat) begin
+      uncredited_beat = 1'b0;
+      north_psum_valid <= 1'b1;
+      north_psum_data <= psum_beat(psum_sent);
+      psum_sent++;
+      credits--;
+    end else if (rst_n && psum_go && credits > 0 && psum_sent < layer_beats && (psum_stop < 0 || psum_sent < psum_stop)
+                 && random_range(99) >= psum_gap_pct) begin
       north_psum_valid <= 1'b1;
       north_psum_data <= psum_beat(psum_sent);
       psum_sent++;
@@ -654,6 +689,11 @@ module epi_tb;
       return;
     end
     if (act_offering && west_oact_valid) return;
+    if (act_group_limit >= 0 && act_taken >= act_group_limit * ACT_BEATS) begin
+      west_oact_valid <= 1'b0;
+      act_offering = 1'b0;
+      return;
+    end
     if (act_taken >= act_count) begin
       west_oact_valid <= act_overdrive;
       west_oact_data <= {4{random32()}};
@@ -1941,6 +1981,142 @@ module epi_tb;
     closing_checks();
   endtask
 
+  // Outlier lists that name one channel at two or three used positions.
+  task automatic test_duplicates();
+    psum_gap_pct = 10;
+    act_gap_pct = 10;
+    tbl_gap_pct = 0;
+    sexp_mode = 1;
+    for (int layer = 0; layer < 2; layer++) run_layer("duplicates", layer);
+    closing_checks();
+  endtask
+
+  // The loader stops after two groups. A stalled array must be given every credit, then spend
+  // them all, get none for 20 cycles and send the next beat anyway, which ERROR must report.
+  // The array's count goes to -1 with that beat (interface note, North), and the rest of the
+  // layer must bring it back to zero. The results of that beat's group are not compared.
+  task automatic uncredited_layer(int layer);
+    logic [31:0] error;
+    load_case("uncredited", layer);
+    fork
+      configure_layer();
+      load_tables();
+    join
+    act_group_limit = 2;
+    psum_stop = 0;
+    unchecked_group = 2;                    // the group of the beat without a credit
+    start_layer();
+
+    // stalled array
+    while (act_groups_taken < 2) @(posedge clk);
+    wait_clk(40);
+    if (credits != CREDITS)
+      fail($sformatf("layer %0d: the stalled array holds %0d credits, expected %0d", layer, credits, CREDITS));
+
+    // every credit spent, then none for 20 cycles
+    psum_stop = 2 * beats_per_group;
+    while (psum_taken < psum_stop) @(posedge clk);
+    wait_clk(20);
+    if (credits != 0 || credits_granted != psum_stop)
+      fail($sformatf("layer %0d: %0d credits granted for the %0d beats of two groups, %0d held", layer,
+                     credits_granted, psum_stop, credits));
+
+    // beat without a credit
+    @(negedge clk);
+    uncredited_beat = 1'b1;
+    while (psum_taken <= psum_stop) @(posedge clk);
+    wait_clk(10);
+    reg_read32(REG_ERROR, error);
+    if (error !== 32'h1 << ERR_BEAT_WITHOUT_CREDIT)
+      fail($sformatf("layer %0d: ERROR reads %h after beat %0d was sent without a credit, expected %h", layer, error,
+                     psum_stop, 32'h1 << ERR_BEAT_WITHOUT_CREDIT));
+    reg_write32(REG_ERROR, 32'hF);
+    reg_expect(REG_ERROR, 32'd0);
+    act_group_limit = -1;
+    psum_stop = -1;
+    finish_layer();
+  endtask
+
+  task automatic test_uncredited();
+    psum_gap_pct = 10;
+    act_gap_pct = 0;
+    tbl_gap_pct = 0;
+    sexp_mode = 1;
+    for (int layer = 0; layer < 3; layer++) uncredited_layer(layer);
+    unchecked_group = -1;
+    closing_checks();
+
+    // a beat while no layer runs, last because its result is undefined
+    south_ignore = 1'b1;
+    @(negedge clk);
+    stray_beat = 1'b1;
+    wait_clk(20);
+    clear_error(32'h1 << ERR_BEAT_WITHOUT_CREDIT);
+  endtask
+
+  // A STAT_DATA read with rst_n pulled low a given time after reg_req rises. The read returns
+  // the entry named before the reset or, once the reset has cleared STAT_INDEX, entry 0.
+  task automatic probe_stat_reset(real delay_ns, logic [12:0] index, logic [31:0] entry_value, logic [31:0] reset_value);
+    logic [31:0] data;
+    realtime request_time;
+    realtime ack_time;
+    reg_write32(REG_STAT_INDEX, 32'(index));
+    @(posedge reg_clk);
+    reg_at_edge = 1'b1;
+    request_time = $realtime;
+    fork
+      begin
+        reg_xfer(1'b0, REG_STAT_DATA, 32'd0, data);
+        ack_time = $realtime;
+      end
+      begin
+        #(delay_ns);
+        core_reset(8);
+      end
+    join
+    repeat (10) @(posedge reg_clk);
+    if (reg_acks != reg_requests)
+      fail($sformatf("rst_n %0.2f ns after a STAT_DATA request: %0d requests, %0d acknowledges",
+                     core_fall_time - request_time, reg_requests, reg_acks));
+    if (data !== entry_value && data !== reset_value)
+      fail($sformatf("STAT_DATA read with rst_n falling %0.2f ns after reg_req returned %h with reg_ack %0.2f ns after the fall, expected %h from before the reset or %h after it",
+                     core_fall_time - request_time, data, ack_time - core_fall_time, entry_value, reset_value));
+    else if (ack_time < core_fall_time && data !== entry_value)
+      fail($sformatf("STAT_DATA read acknowledged before rst_n fell returned %h, expected %h", data, entry_value));
+    else if (ack_time > core_fall_time + 35.0 && data !== reset_value)
+      fail($sformatf("STAT_DATA read held across rst_n returned %h, expected %h", data, reset_value));
+    reg_expect(REG_STATUS, 32'h1, 32'h27);
+  endtask
+
+  // Reads of two entries, each met by a core reset at times that cover the core's answer and
+  // the register side's sampling of it. Reading entries in turn keeps a value from the read
+  // before from passing.
+  task automatic test_reset_reads();
+    logic [127:0] first_word;
+    logic [127:0] second_word;
+    logic [127:0] third_word;
+    for (int q = 0; q < 8; q++) begin
+      first_word[16 * q +: 16] = 16'h3F80 | 16'(q);
+      second_word[16 * q +: 16] = 16'h4100 | 16'(q);
+      third_word[16 * q +: 16] = 16'h4200 | 16'(q);
+    end
+    first_word[15:0] = 16'hBD40;
+    second_word[16 * 5 +: 16] = 16'hB93C;
+    third_word[16 * 6 +: 16] = 16'h4A17;
+    tbl_mem[0] = {16'h2000, first_word};
+    tbl_mem[1] = {16'h2005, second_word};
+    tbl_mem[2] = {16'h2205, third_word};
+    tbl_count = 3;
+    load_tables();
+    reg_expect(REG_STAT_INDEX, 32'd0, '1, 1'b1);
+    reg_expect(REG_STAT_DATA, 32'h0000_BD40);
+    for (int step = 0; step <= 24; step++) begin
+      probe_stat_reset(16.0 + 0.5 * step, step % 2 ? 13'h102E : 13'h002D, step % 2 ? 32'h0000_4A17 : 32'h0000_B93C,
+                       32'h0000_BD40);
+    end
+    closing_checks();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "small";
     if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
@@ -1958,6 +2134,9 @@ module epi_tb;
       "credits": test_credits();
       "streams": test_streams();
       "tables": test_tables();
+      "duplicates": test_duplicates();
+      "uncredited": test_uncredited();
+      "reset_reads": test_reset_reads();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -106,12 +106,14 @@ include tests/netlist.mk
 
 # BENCH WITH ASSERTIONS
 # The sign-off's bench is built without the design's assertions, so every run of the top's
-# bench runs here again in the simulator, which evaluates them.
+# bench runs here again in the simulator, which evaluates them. The sign-off takes twelve
+# runs at most, so the directed tests beyond them run here only.
 BENCH_DIR := $(CHECKS_DIR)/bench
 BENCH_TESTS := $(shell $(PYTHON) -c 'import json; print(" ".join(arg.split("=")[1] for arg in json.load(open("designs/epi_top.json"))["bench"]["plusargs"]))')
+BENCH_DIRECTED_TESTS := duplicates uncredited reset_reads
 
 .PHONY: bench-assertions
-bench-assertions: $(BENCH_TESTS:%=$(BENCH_DIR)/%.pass)
+bench-assertions: $(BENCH_TESTS:%=$(BENCH_DIR)/%.pass) $(BENCH_DIRECTED_TESTS:%=$(BENCH_DIR)/%.pass)
 
 $(BENCH_DIR)/bench.f: $(CHECKS_DIR)/epi_top.f tb/epi_tb.sv
 	@mkdir -p $(@D)
@@ -131,7 +133,8 @@ $(BENCH_DIR)/%.pass: $(BENCH_DIR)/bench.f FORCE
 # bench's pass line, and a sustained run must measure L partial sums and results a cycle.
 # The workload and the special values run at four lanes only.
 BENCH_LANES ?= 2 3
-BENCH_LANES_TESTS ?= small sustain32 sustain256 registers layers outliers credits resets streams tables
+BENCH_LANES_TESTS ?= small sustain32 sustain256 registers layers outliers credits resets streams tables \
+	$(BENCH_DIRECTED_TESTS)
 BENCH_LANES_DIR := $(CHECKS_DIR)/bench-lanes
 BENCH_LANES_CASES = tests/cases_lanes$(1)
 

@@ -267,6 +267,17 @@ def test_outlier_count_and_list_flags_are_independent():
     assert all((second.results[0][0] >> (8 * c)) & 0xFF == 0 for c in listed if c < 16)
 
 
+def test_channel_listed_at_two_positions():
+    # every used position of a repeated channel carries its value, whatever bits [14:12] hold,
+    # while the channel behind an empty flag and a channel beyond N stay zero
+    model = plain_model()
+    model.load_table(0x3000 | 9, pack([3, 7, 0x8000 | 3, 40, 0x2003, 40, EMPTY, 7], 16))
+    psums = [[64] + [c for c in range(1, 32)] for _ in range(4)]
+    result = model.run_layer(LayerConfig(columns=32, tokens=4, layer=9), [[0] * 8] * 4, [ONE] * 4, psums)
+    assert result.outliers == [pack([bf(3.0), bf(7.0), 0, 0, bf(3.0), 0, 0, bf(7.0)], 16)] * 4
+    assert all((result.results[0][0] >> (8 * c)) & 0xFF == 0 for c in (3, 7))
+
+
 # TABLE MAP
 
 def test_table_map_with_two_lanes():
