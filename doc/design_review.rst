@@ -80,7 +80,11 @@ results or lose data, and major where a target would be missed.
        acknowledge only after seeing the request low; no read side effects;
        the outcome of a reset in each phase is specified.
      - Bench run ``test=resets`` (``rst_n`` and ``reg_rst_n`` in each cycle
-       of a register transfer).
+       of a register transfer), which reads only ``ALPHA``, a register the
+       reset clears. Release 1.7 still reloaded the read data on every
+       ``clk`` edge of a core reset, which that run cannot see; bench run
+       ``test=reset_reads`` (``STAT_DATA`` reads met by a core reset 16 to
+       28 ns after the request) fails there and passes on release 1.8.
    * - R7
      - major
      - A synchronous reset never reaches flops behind a functional clock
@@ -461,9 +465,6 @@ sign-off checks 8 ps; no SRAM path lost setup (worst +135.8 ps and
        layout; listed as open.
      - None.
 
-Not covered: the project's bench runs at LANES = 4 only. The write-back
-and the exponent stream at LANES = 3, whose 16-channel west beats do not
-line up with 12-lane blocks, now follow the interface note, and so does
-the N limit at LANES = 2 and 3. A testbench outside the repository matched
-the model at LANES = 2, 3 and 4 (Lanes 2), but no committed run exercises
-LANES = 2 or 3 yet, and no layout was made at those counts.
+Not covered: no layout was made at LANES = 2 or 3. The project's bench
+runs at LANES = 2 and 3 as well as 4 (``make bench-lanes``), but the
+sign-off's bench, coverage and mutant checks run it at LANES = 4 only.
