@@ -171,11 +171,11 @@ endef
 $(foreach lanes,$(BENCH_LANES),$(eval $(call bench_lanes_rule,$(lanes))))
 
 # RTL AGAINST AN EARLIER REVISION
-# The RTL of each level at EQUIV_RTL_BASE is the golden and the working tree's RTL the
+# The RTL of each level at EQUIV_RTL_BASE (release 1.7's commit) is the golden and the working tree's RTL the
 # candidate, register by register, at the lane count of the package. Every register has
 # to find its partner by name. The case copies the working tree's RTL with one line
 # changed by EQUIV_RTL_CASE_EDIT, and the proof of the top has to find the difference.
-EQUIV_RTL_BASE ?= release-1.4
+EQUIV_RTL_BASE ?= 19355d1
 EQUIV_RTL_DIR := $(CHECKS_DIR)/equiv_rtl
 EQUIV_RTL_CASE_FILE ?= rtl/epi_top_layer.sv
 EQUIV_RTL_CASE_EDIT ?= s/columns\[12:4\]/columns[11:3]/
