@@ -170,3 +170,11 @@ reason = "activation copies of slice 3, clocked about 70 ps late on purpose from
 # DERATES
 [timing]
 depth_derates = "each arc of the slice's timing views carries the slice's own 5% derates, so the top leaves the four slice instances at 1.0 and every cell is derated once, as in the flat timing"
+
+# SRAM POWER
+# The IR analysis takes each SRAM's Liberty power at the workload's activity, about 3.2 mW,
+# which covers the 2.5 mW, 1.0 mW and 0.8 mW that the specification gives the 256x128,
+# 256x32 and 128x64 SRAMs. The statistics SRAMs draw 3.27 mW there against their 4.0 mW,
+# so each gets 0.8 mW more.
+[power.macro_mw]
+fakeram7_256x256 = 0.8
