@@ -43,9 +43,10 @@ Power
   with the rows as given here, so a coarser array, another row offset or
   pads off the straps needs a new analysis.
 * Each slice is fed at its M6 pin straps by the top's M8 straps above them.
-* The SRAM views are typical only. Their power comes from their Liberty
-  views at the workload's activity (the list SRAMs draw about 3.2 mW each in
-  the workload).
+* The SRAM views are typical only. The IR analysis takes the 256x128,
+  256x32 and 128x64 SRAMs at 3.2 mW, their Liberty power at the workload's
+  activity, and the 256x256 SRAMs at 4.1 mW, their Liberty power (3.3 mW)
+  with 0.8 mW added, so that each is at or above the specification's figure.
 
 Clocks and resets
 -----------------

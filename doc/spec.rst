@@ -797,7 +797,12 @@ Power
 Static drop is 3% per rail in total, 0.5% in the slice from its M6 pins and
 2.5% at the top. The top is fed from the chip's power bumps, an interleaved
 VDD and VSS array at 50 um or less per rail, with feed points spread over
-each bump's pad on the M9 straps beneath it. SRAM power for the analysis is
-2.5 mW (256x128), 1.0 mW (256x32), 4.0 mW (256x256) and 0.8 mW (128x64).
+each bump's pad on the M9 straps beneath it. Every SRAM is analysed at no
+less than 2.5 mW (256x128), 1.0 mW (256x32), 4.0 mW (256x256) and 0.8 mW
+(128x64). The analysis takes each SRAM's Liberty power at the workload's
+activity, 3.2 mW, which covers the first, second and fourth, and adds
+0.8 mW to each 256x256 SRAM, whose Liberty power there is 3.3 mW. So the
+256x128, 256x32 and 128x64 SRAMs are analysed at 3.2 mW and the 256x256
+SRAMs at 4.1 mW.
 The SRAM views are typical only, so every SRAM timing and power figure is an
 estimate and carries a 10% derate.
