@@ -303,9 +303,19 @@ puts "later leaves: [late_leaves [late_registers 3] BUFx4_ASAP7_75t_R 2]"
 # The sign-off holds the registers at the ports, the late registers above aside, within
 # 43.5 ps of the mean clock arrival of all of them. One routed top hung 14 on leaves
 # about 53 ps after that mean at SS, among leaves that arrived near it. A port register
-# more than 32 ps from the mean moves to a leaf within 30 um that shares its clock gate
-# and arrives within 30 ps of the mean, the one that moves it least, as long as its
-# inputs keep 5 ps of setup slack; the repairs below then see it.
+# more than 32 ps from the mean moves to a leaf of the tree within 30 um that shares its
+# clock gate and arrives within 30 ps of the mean, the one that moves it least, as long
+# as its inputs keep 5 ps of setup slack; the repairs below then see it. The west
+# streams' control registers stay late beside the group counter, since their west
+# inputs need the time, and the sign-off lists them.
+proc stream_control_registers {} {
+  return {
+    "u_west.beat_count[0]$_SDFFE_PP0P_" "u_west.beat_count[1]$_SDFFE_PP0P_" "u_west.beat_count[2]$_SDFFE_PP0P_"
+    "u_west.oact_open[0]$_SDFF_PP0_" "u_west.oact_open[2]$_SDFF_PP0_" "u_west.oact_open[3]$_SDFF_PP0_"
+    "u_west.slots_used[0]$_SDFF_PP0_" "u_west.slots_used[1]$_SDFF_PP0_" "u_west.west_oact_ready$_SDFF_PP0_"
+    "u_exponent.stream_popped$_SDFF_PP0_"
+  }
+}
 proc port_registers {} {
   set data_inputs {}
   foreach port [all_inputs] {
@@ -411,7 +421,8 @@ proc early_port_registers {late_names} {
     dict for {net_name times} $leaves {
       set leaf_time [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
       set shift [expr {$time - $leaf_time}]
-      if {$net_name eq [$own getName] || abs($leaf_time - $mean) > 30.0 || $slack - $shift < 5.0
+      if {$net_name eq [$own getName] || ![string match clknet_leaf_* $net_name]
+          || abs($leaf_time - $mean) > 30.0 || $slack - $shift < 5.0
           || abs($shift) >= abs($best_shift)} {
         continue
       }
@@ -439,7 +450,7 @@ proc early_port_registers {late_names} {
   }
   return [format "mean %.1f ps at %s over %d port registers, %d moved, %d left" $mean $corner [dict size $ports] $moved [llength $kept]]
 }
-puts "port register clocks: [early_port_registers [concat [late_registers 2] [late_registers 3] [group_counter_registers]]]"
+puts "port register clocks: [early_port_registers [concat [late_registers 2] [late_registers 3] [group_counter_registers] [stream_control_registers]]]"
 
 # The sign-off's timing of the routed top read about 18 ps worse than the router's own,
 # so this repair keeps 20 ps in hand.
