@@ -58,9 +58,14 @@ Clocks and resets
   bits 256 to 511) and the 14 bits of the activation stream's group counter
   (``u_west.groups_left``) capture their west inputs about 35 ps after the
   other registers of their leaves (slice 3's copies, bits 384 to 511, about
-  70 ps after), for pin timing; the top's sign-off lists
-  them as registers clocked apart and holds the rest of the port registers
-  to the 43.5 ps window around the mean.
+  70 ps after), for pin timing. Ten control registers of the west
+  activation and exponent streams (bits of ``u_west.beat_count``,
+  ``oact_open`` and ``slots_used``, ``u_west.west_oact_ready`` and
+  ``u_exponent.stream_popped``, named in the top's sign-off settings)
+  stand beside the group counter on leaves about 55 ps after the mean,
+  which their west inputs need. The top's sign-off lists these 282 as
+  registers clocked apart and holds the rest of the port registers to the
+  43.5 ps window around the mean.
 * The block's clock insertion, the mean arrival at the top's registers at
   SS without derates, is 475.8 ps in release 1.7 (303.2 ps at FF), against
   449.1 ps in release 1.6, 461.6 ps in releases 1.4 and 1.5 and 651.5 ps in
