@@ -5,6 +5,21 @@ This note holds the release history of Foyaite-EPI and the closed work that
 the README used to list. The current targets, sizes and open items stay in
 the README.
 
+Release 1.7
+-----------
+
+**Release 1.7** (tag ``release-1.7``, commit 19355d1, Sign-off 14,
+``runs/signoff-14.rst``) gave SIGNOFF PASS at both levels from a clean
+clone. It cut the hold buffers at their cause (Hold 1, Hold 2): 3,146 in
+the slice and 3,267 at the top, against 7,827 and 17,892 in release 1.6,
+with the top's cell area at 9,091.2 um2 (10,464) and the block's power at
+307.36 mW (309.96). The top's mean clock arrival was 475.8 ps at SS, its
+skew 107.3 ps, the flat skew 131.4 ps and the top's setup at sign-off
++8.2 ps. CI passed on a clean clone of commit 19355d1 in 23 min 30 s (a
+first run stopped at the slice's mutants check with "Text file busy" while
+the release run shared the machine) and on commit 4fd56e2, which records
+the release, in 19 min 21 s.
+
 Release 1.6
 -----------
 
