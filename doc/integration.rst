@@ -67,11 +67,11 @@ Clocks and resets
   registers clocked apart and holds the rest of the port registers to the
   43.5 ps window around the mean.
 * The block's clock insertion, the mean arrival at the top's registers at
-  SS without derates, is 475.8 ps in release 1.7 (303.2 ps at FF), against
-  449.1 ps in release 1.6, 461.6 ps in releases 1.4 and 1.5 and 651.5 ps in
-  release 1.3. The registers arrive between 458.7 and 566.1 ps at SS; the
-  slice pins are reached at 172.1 ps. The SRAMs are clocked ahead of the
-  registers (420.0 ps at the top, 224.8 ps in the slice against its
+  SS without derates, is 492.7 ps in release 1.8 (309.3 ps at FF), against
+  475.8 ps in release 1.7, 449.1 ps in release 1.6 and 461.6 ps in releases
+  1.4 and 1.5. The registers arrive between 460.2 and 583.7 ps at SS; the
+  slice pins are reached at 183.0 ps. The SRAMs are clocked ahead of the
+  registers (440.6 ps at the top, 224.8 ps in the slice against its
   registers' 276.8 ps).
 * ``scan_in[0]`` and ``scan_in[2]`` enter on the west edge just above the
   band, beside slice 0's chain inputs; the other scan pins stay on the south

@@ -652,7 +652,8 @@ Top
   registers of at most 450 ps at SS, which needs the slice's measured mean
   (about 250 ps) rather than its bound. The top's skew bound is 110 ps
   without derates, which holds the registers clocked apart below (35 ps,
-  and 70 ps for slice 3's copies).
+  70 ps for slice 3's copies and about 55 ps for the west streams' control
+  registers).
 
 The SRAMs are clocked ahead of the registers at both levels. Their models
 ask for 50 ps of hold at every input, and the tree clocked them 45 to 95 ps
@@ -674,6 +675,12 @@ capture about 70 ps after. Their inputs gain that time within the 475 ps
 budget of the west stream, and their outputs, which have more to spare, give
 it up. A register
 of the group whose input has under 40 ps of hold slack stays on its leaf.
+Ten control registers of the west activation and exponent streams stand
+beside the group counter and keep the leaves that the tree gives them,
+about 55 ps after the mean, since their west inputs would miss setup by up
+to 34 ps at the mean. Any other port register more than 32 ps from the mean
+is moved by the routed repair stage to a nearby leaf of the same clock gate
+within 30 ps of it, as long as its inputs keep 5 ps of setup.
 
 Physical plan
 -------------
@@ -683,10 +690,10 @@ below move with the cell count.
 
 The plan estimated 65,000 instances a slice and 35,000 at the top, about
 295,000 in all. At LANES = 4, the top of its range, synthesis gives 48,390
-cells a slice and 45,639 at the top, 239,199 over the hierarchy. Routed,
+cells a slice and 46,840 at the top, 240,400 over the hierarchy. Routed,
 without fill and decap cells but with taps and the repairs' buffers, the
-slice has 59,862 instances and the top 66,236, 305,684 in all (release 1.7,
-Sign-off 14), with 54
+slice has 59,862 instances and the top 70,120, 309,568 in all (release 1.8,
+Sign-off 15), with 54
 SRAMs (12 a slice, 6 at the top). The README names the runs.
 
 Slice
