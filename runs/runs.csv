@@ -106,3 +106,5 @@ signoff-14,2026-12-25,19355d1,epi_top,release sign-off,8.2,0.0,10.7,0,0,,210934.
 signoff-15/1,2026-12-25,2d920ce,epi_top,repair stage (port skew failed at sign-off),3.9,0.0,10.9,,0,,210934.9,,,runs/signoff-15.rst
 signoff-15,2026-12-25,2d920ce,epi_slice,sign-off (working build),22.8,0.0,11.1,0,0,,34196.5,62.30,59862,runs/signoff-15.rst
 signoff-15,2026-12-25,2d920ce,epi_top,sign-off (working build),3.4,0.0,9.0,0,0,,210934.9,,70120,runs/signoff-15.rst
+signoff-16,2026-12-25,b6fa486,epi_slice,release sign-off,22.8,0.0,11.1,0,0,,34196.5,62.30,59862,runs/signoff-16.rst
+signoff-16,2026-12-25,b6fa486,epi_top,release sign-off,3.4,0.0,9.0,0,0,,210934.9,,70120,runs/signoff-16.rst
