@@ -219,17 +219,15 @@ seen at this step.
 Status
 ------
 
-Release 1.7 is the run of ``make signoff SIGNOFF_FLAGS=--release`` on a
-clean clone of commit 19355d1 (Sign-off 14). The RTL is release 1.6's. The
-flow cuts the hold buffers at their cause (Hold 1, Hold 2): 3,146 in the
-slice and 3,267 at the top, against 7,827 and 17,892. The slice is narrower
-(147.96 um) to keep 62% routed utilization, so the outline, the slice's
-views and both layouts are new. Both levels give SIGNOFF PASS. The top's
-setup at SS passes by 8.2 ps and its hold by 10.7 ps; the slice's by
-22.8 ps and 11.1 ps. The block's own clock report misses the 450 ps aimed
-at for the mean insertion (475.8 ps) while the top's skew (107.3 ps) meets
-its bound, and the hold-buffer shares (5.7% and 5.5%) miss 5%. Those
-misses stay in the project's open items, so by the project's own rule the
-block is not counted as signed off, although the sign-off passes at both
-levels. The README gives each figure with its run and commit. Release 1.7
-replaces release 1.6.
+Release 1.8 is the run of ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of commit b6fa486 (Sign-off 16). The slice is release 1.7's;
+the top's RTL and layout are new. Both levels give SIGNOFF PASS. The top's
+setup at SS passes by 3.4 ps and its hold by 9.0 ps; the slice's by 22.8 ps
+and 11.1 ps. The block's own clock report misses the 450 ps aimed at for the
+top's mean insertion (492.7 ps) and the 110 ps for its skew (123.5 ps), the
+flat skew is 141.3 ps, the top's setup misses the +10 ps aimed at, and the
+hold-buffer shares (5.7% and 8.6%) miss 5%. Those misses stay in the
+project's open items, so by the project's own rule the block is not counted
+as signed off, although the sign-off passes at both levels. The README
+gives each figure with its run and commit. Release 1.8 replaces release
+1.7.
