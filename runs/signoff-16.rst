@@ -144,7 +144,11 @@ reserved M7 tracks found open (3,297 of 3,297) and the cell lists passed
 (0 instances outside the approved list). The top's pictures in ``doc/`` come
 from this build; the slice's came out unchanged.
 
-CI_RESULT
+CI (``.ci/run``) ran on a clean clone of commit 055cae4, which records this
+release, with an empty HOME and the machine to itself: it passed in 16 min
+51 s (exit 0), with the two clock rows of ``signoff/pending`` reported as
+open and every bad-input case of the own checks detected. The commits after
+b6fa486 change records, documents and pictures only.
 
 Not run
 -------
