@@ -33,3 +33,18 @@ proc tool_routed_repair {setup_margin hold_margin extract_args route_args} {
     -extract_args $extract_args -route_args $route_args
 }
 
+
+# NET ROUTING
+# Per-net layers and lengths: set_net_routing gives a net its layers, and a greatest
+# length that the router takes such nets first for and gives way on last. Calls for
+# one net add up.
+proc tool_net_routing {net layers max_length} {
+  set options {}
+  if {$layers ne ""} {
+    lappend options -layers $layers
+  }
+  if {$max_length ne ""} {
+    lappend options -max_length $max_length
+  }
+  set_net_routing {*}$options $net
+}
