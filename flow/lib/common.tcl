@@ -279,6 +279,11 @@ proc tool_settings {step} {
 # Without it the repairs above it are the stage's last.
 proc tool_routed_repair {setup_margin hold_margin extract_args route_args} {
 }
+# The router's own routing wishes for one net: a range of layers and a greatest length
+# in microns, either one empty for none. Without the hook nets keep the stage's layers
+# and no bound on their length.
+proc tool_net_routing {net layers max_length} {
+}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
