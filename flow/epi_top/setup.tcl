@@ -47,7 +47,11 @@ foreach vt {R L SL} {
 
 # MARGINS
 set setup_margin 0
-set hold_margin 10
+# The repairs aim 3 ps over the hold bound. On six routed tops the sign-off read the
+# worst hold 0 to 2.2 ps under the router. Each picosecond more cost the top about 130
+# hold buffers, most of them on the west inputs, whose paths then carry the buffers'
+# delay at SS too (Sign-off 17).
+set hold_margin 3
 # Hold is repaired on the routed layout only. Before routing, the estimates read the
 # paths between the slices and the top's registers 100 ps or more short of hold where
 # the routed layout had a few ps to find, and their chains of up to 15 buffers stood
