@@ -167,18 +167,6 @@ name = [
 ]
 reason = "activation copies of slice 3, clocked about 70 ps late on purpose from two buffers of their own in a row behind their leaves, so that the west inputs, which cross about 340 um of the band to them, meet their 475 ps budget"
 
-# The west stream's control registers stand beside the group counter, about 260 um
-# from the west pins, on leaves that the tree clocks about 55 ps after the mean at SS.
-# At the mean their west inputs would miss setup by up to 33 ps (Sign-off 15).
-[[timing.offset]]
-name = [
-  "u_west.beat_count[0]$_SDFFE_PP0P_", "u_west.beat_count[1]$_SDFFE_PP0P_", "u_west.beat_count[2]$_SDFFE_PP0P_",
-  "u_west.oact_open[0]$_SDFF_PP0_", "u_west.oact_open[2]$_SDFF_PP0_", "u_west.oact_open[3]$_SDFF_PP0_",
-  "u_west.slots_used[0]$_SDFF_PP0_", "u_west.slots_used[1]$_SDFF_PP0_", "u_west.west_oact_ready$_SDFF_PP0_",
-  "u_exponent.stream_popped$_SDFF_PP0_",
-]
-reason = "control registers of the west activation and exponent streams, clocked about 55 ps late by their leaves beside the group counter, about 260 um from the west pins; their west inputs need that time to meet the 475 ps budget"
-
 # DERATES
 [timing]
 depth_derates = "each arc of the slice's timing views carries the slice's own 5% derates, so the top leaves the four slice instances at 1.0 and every cell is derated once, as in the flat timing"
