@@ -19,9 +19,11 @@ global_route -start_incremental
 # 475 ps budget of the function mode by 11 ps at SS. The pin moves here to the west edge
 # just above the band, beside slice 0's pin, and the buffers of its net go with it.
 # Placed so in the floorplan, the pin changed the global placement of the whole top,
-# whose three layouts missed by 135 to 305 ps (Route 6). Another scan input whose path
-# to slice 0 misses setup on the routed parasitics follows it, a row pair higher each
-# (scan_in[2], 7.6 ps short in Hold 2's layouts).
+# whose three layouts missed by 135 to 305 ps (Route 6). scan_in[2], 7.6 ps short in
+# Hold 2's layouts, follows it a row pair higher, so that both pins stand where the
+# integration notes put them whether or not its path needs it on a given layout. Any
+# other scan input whose path to slice 0 misses setup on the routed parasitics follows
+# them, a row pair higher each.
 proc move_scan_input {index rank} {
   set block [ord::get_db_block]
   set dbu [dbu_per_micron]
@@ -63,8 +65,12 @@ proc move_scan_input {index rank} {
   puts "scan_in\[$index\] moved to the west edge with [llength $moved] buffers"
 }
 move_scan_input 0 0
-set rank 1
+move_scan_input 2 1
+set rank 2
 for {set index 1} {$index < 8} {incr index} {
+  if {$index == 2} {
+    continue
+  }
   set path [lindex [find_timing_paths -from [get_ports "scan_in\[$index\]"] -path_delay max] 0]
   if {$path ne "" && [get_property $path slack] < 0.0} {
     move_scan_input $index $rank
