@@ -19,17 +19,17 @@ epi_top,bench_cycles,25798
 epi_top,bench_lanes,16
 epi_top,bench_psums_per_cycle,16
 epi_top,bench_results_per_cycle,16
-epi_top,cell_area_um2,9500.94
+epi_top,cell_area_um2,9159.2
 epi_top,core_area_um2,210935
 epi_top,die_area_um2,210935
 epi_top,excepted_endpoints,284
 epi_top,exceptions,14
-epi_top,hold_slack_ns,0.008999
+epi_top,hold_slack_ns,0.009433
 epi_top,lane_efficiency,1
 epi_top,max_delays_ns,0.87
 epi_top,period_ns,0.87
-epi_top,power_mw,310.284
-epi_top,setup_slack_ns,0.003376
+epi_top,power_mw,310.027
+epi_top,setup_slack_ns,0.009214
 epi_top,synth_cells,46840
 epi_top,timed_endpoints,55148
-epi_top,wire_length_um,1.14433e+06
+epi_top,wire_length_um,1.13673e+06
