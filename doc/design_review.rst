@@ -76,15 +76,16 @@ results or lose data, and major where a target would be missed.
      - major
      - A core reset after the core has raised its acknowledge but before the
        register side sees it clears the read data, so ``reg_ack`` carries 0.
-     - Handshake data registers have no reset; the core clears its
-       acknowledge only after seeing the request low; no read side effects;
-       the outcome of a reset in each phase is specified.
+     - Handshake data registers have no reset; the read data register loads
+       only with the core's answer; the core clears its acknowledge only
+       after seeing the request low; no read side effects; the outcome of a
+       reset in each phase is specified.
      - Bench run ``test=resets`` (``rst_n`` and ``reg_rst_n`` in each cycle
        of a register transfer), which reads only ``ALPHA``, a register the
-       reset clears. Release 1.7 still reloaded the read data on every
-       ``clk`` edge of a core reset, which that run cannot see; bench run
-       ``test=reset_reads`` (``STAT_DATA`` reads met by a core reset 16 to
-       28 ns after the request) fails there and passes on release 1.8.
+       reset clears, and bench run ``test=reset_reads`` (``STAT_DATA`` reads
+       met by a core reset 16 to 28 ns after the request), which takes only
+       the value from before the reset or from after it (``make
+       bench-assertions bench-lanes``, at LANES = 2, 3 and 4).
    * - R7
      - major
      - A synchronous reset never reaches flops behind a functional clock

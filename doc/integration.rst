@@ -58,26 +58,19 @@ Clocks and resets
   bits 256 to 511) and the 14 bits of the activation stream's group counter
   (``u_west.groups_left``) capture their west inputs about 35 ps after the
   other registers of their leaves (slice 3's copies, bits 384 to 511, about
-  70 ps after), for pin timing. Ten control registers of the west
-  activation and exponent streams (bits of ``u_west.beat_count``,
-  ``oact_open`` and ``slots_used``, ``u_west.west_oact_ready`` and
-  ``u_exponent.stream_popped``, named in the top's sign-off settings)
-  stand beside the group counter on leaves about 55 ps after the mean,
-  which their west inputs need. The top's sign-off lists these 282 as
+  70 ps after), for pin timing. The top's sign-off lists these 272 as
   registers clocked apart and holds the rest of the port registers to the
   43.5 ps window around the mean.
 * The block's clock insertion, the mean arrival at the top's registers at
-  SS without derates, is 492.7 ps in release 1.8 (309.3 ps at FF), against
-  475.8 ps in release 1.7, 449.1 ps in release 1.6 and 461.6 ps in releases
-  1.4 and 1.5. The registers arrive between 460.2 and 583.7 ps at SS; the
-  slice pins are reached at 183.0 ps. The SRAMs are clocked ahead of the
-  registers (440.6 ps at the top, 224.8 ps in the slice against its
-  registers' 276.8 ps).
+  SS without derates, is 455.5 ps (285.1 ps at FF). The registers arrive
+  between 437.2 and 543.0 ps at SS, the latest being slice 3's activation
+  copies; the slice pins are reached at 162.6 ps. The SRAMs are clocked
+  ahead of the registers (411.5 ps at the top, 224.8 ps in the slice
+  against its registers' 276.8 ps).
 * ``scan_in[0]`` and ``scan_in[2]`` enter on the west edge just above the
   band, beside slice 0's chain inputs; the other scan pins stay on the south
   edge. Each scan chain runs from the latest clock leaf to the earliest
-  between its first and last flops, so the order of the flops in a chain
-  differs from release 1.6's while its length and polarity are the same.
+  between its first and last flops.
 * Both resets are synchronized inside the block. Each must be held low for
   at least 8 cycles of its own clock.
 * The register port crosses with a four-phase handshake inside the block; the
@@ -219,15 +212,16 @@ seen at this step.
 Status
 ------
 
-Release 1.8 is the run of ``make signoff SIGNOFF_FLAGS=--release`` on a
-clean clone of commit b6fa486 (Sign-off 16). The slice is release 1.7's;
-the top's RTL and layout are new. Both levels give SIGNOFF PASS. The top's
-setup at SS passes by 3.4 ps and its hold by 9.0 ps; the slice's by 22.8 ps
-and 11.1 ps. The block's own clock report misses the 450 ps aimed at for the
-top's mean insertion (492.7 ps) and the 110 ps for its skew (123.5 ps), the
-flat skew is 141.3 ps, the top's setup misses the +10 ps aimed at, and the
-hold-buffer shares (5.7% and 8.6%) miss 5%. Those misses stay in the
-project's open items, so by the project's own rule the block is not counted
-as signed off, although the sign-off passes at both levels. The README
-gives each figure with its run and commit. Release 1.8 replaces release
-1.7.
+Commit 26ba231 gives SIGNOFF PASS at both levels on the working build
+(Sign-off 17); its release run is not recorded yet. The RTL is release 1.8's and
+the slice's layout release 1.7's; the top's layout is new, with its pins
+where release 1.8 put them. Both levels give SIGNOFF PASS. The top's setup
+at SS passes by 9.2 ps and its hold by 9.4 ps; the slice's by 22.8 ps and
+11.1 ps. The block's own clock report misses the 450 ps aimed at for the
+top's mean insertion (455.5 ps; its skew, 105.9 ps, meets the 110 ps), the
+flat skew is 120.0 ps against 110 ps, the top's setup misses the +10 ps
+aimed at, and the hold-buffer shares (5.7% and 5.3%) miss 5%. Those misses
+stay in the project's open items, so by the project's own rule the block is
+not counted as signed off, although the sign-off passes at both levels. The
+README gives each figure with its run and commit. Release 1.8 is the
+release until then.

@@ -632,28 +632,34 @@ Slice
 Top
 ~~~
 
-* The clock pin stands at the middle of the south edge. The slice clock
-  pins lie at x = 77.5, 237.8, 398.0 and 558.4 um on the band's north edge
-  (y = 97.2 um), up to 340 um from the port, and the top's tree reaches them
-  in four buffer stages.
+* The clock pin stands at the middle of the south edge, and the root buffer
+  of each tree stands at its port. The slice clock pins lie at x = 77.5,
+  237.8, 398.0 and 558.4 um on the band's north edge (y = 97.2 um), up to
+  340 um from the port, and the top's tree reaches them in four buffer
+  stages.
 * The top's own registers are balanced to the slice pin's arrival plus the
   slice's insertion from its timing view, so that a path across a slice
   edge sees only the uncertainty.
 * The tree routes on M6 and M7, which cross over the statistics SRAMs. On
   M5 the branch to slice 2 went round SRAM 2 and reached the slice 75 ps
   after the others. The nets of the tree that drive no register (the trunk)
-  have double spacing at the default width, with M6 and M7 as their layers.
-  A double width is off the kit's width list and was written at the default
-  width throughout, and the next legal width (0.16 um) made the trunk detour
-  round the crowded band edge (Route 9).
-* The slice pins are reached in about 170 ps at SS at best (four stages
-  over 340 um), so with the slice's 280 ps bound the top's registers would
-  stand at up to about 465 ps. The target is a mean arrival at the top's
+  have M6 and M7 as their layers and double spacing on M6 at the default
+  width. A double width is off the kit's width list, and the next legal
+  width (0.16 um) made the trunk detour round the crowded band edge (Route
+  9). M7 keeps its own spacing: each free M7 track lies beside a reserved
+  one, so at double spacing the trunk could take no M7 track.
+* Every net of the tree is held to 1.1 times the rectilinear spanning tree
+  of its pins plus 10 um, and the router routes these nets first. Over the
+  statistics SRAMs M6 is the only horizontal layer and it is full; without
+  the bound one trunk net ran 333 um round SRAM 1 for pins 200 um apart
+  and clocked 2,740 registers 51 ps late (Sign-off 17).
+* The slice pins are reached in about 160 ps at SS (four stages over
+  340 um), so with the slice's 280 ps bound the top's registers would
+  stand at up to about 455 ps. The target is a mean arrival at the top's
   registers of at most 450 ps at SS, which needs the slice's measured mean
   (about 250 ps) rather than its bound. The top's skew bound is 110 ps
   without derates, which holds the registers clocked apart below (35 ps,
-  70 ps for slice 3's copies and about 55 ps for the west streams' control
-  registers).
+  70 ps for slice 3's copies).
 
 The SRAMs are clocked ahead of the registers at both levels. Their models
 ask for 50 ps of hold at every input, and the tree clocked them 45 to 95 ps
@@ -675,12 +681,8 @@ capture about 70 ps after. Their inputs gain that time within the 475 ps
 budget of the west stream, and their outputs, which have more to spare, give
 it up. A register
 of the group whose input has under 40 ps of hold slack stays on its leaf.
-Ten control registers of the west activation and exponent streams stand
-beside the group counter and keep the leaves that the tree gives them,
-about 55 ps after the mean, since their west inputs would miss setup by up
-to 34 ps at the mean. Any other port register more than 32 ps from the mean
-is moved by the routed repair stage to a nearby leaf of the same clock gate
-within 30 ps of it, as long as its inputs keep 5 ps of setup.
+Every other port register stays within the sign-off's 43.5 ps window
+around the port registers' mean.
 
 Physical plan
 -------------
@@ -692,8 +694,8 @@ The plan estimated 65,000 instances a slice and 35,000 at the top, about
 295,000 in all. At LANES = 4, the top of its range, synthesis gives 48,390
 cells a slice and 46,840 at the top, 240,400 over the hierarchy. Routed,
 without fill and decap cells but with taps and the repairs' buffers, the
-slice has 59,862 instances and the top 70,120, 309,568 in all (release 1.8,
-Sign-off 15), with 54
+slice has 59,862 instances and the top 66,362, 305,810 in all (Sign-off
+17), with 54
 SRAMs (12 a slice, 6 at the top). The README names the runs.
 
 Slice

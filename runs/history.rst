@@ -5,6 +5,24 @@ This note holds the release history of Foyaite-EPI and the closed work that
 the README used to list. The current targets, sizes and open items stay in
 the README.
 
+Release 1.8
+-----------
+
+**Release 1.8** (tag ``release-1.8``, commit b6fa486, Sign-off 16,
+``runs/signoff-16.rst``) mended three defects of the top's RTL (an outlier
+channel listed at two positions, the credit count after a beat without
+credit, and a register read met by a core reset), gave the IR analysis at
+least the required SRAM power and held the throughput to 16 a cycle. It gave
+SIGNOFF PASS at both levels from a clean clone, with release 1.7's slice.
+The top's tree on the mended netlist came out later and wider than release
+1.7's: mean clock arrival 492.7 ps and skew 123.5 ps at SS (flat 465.3 ps
+and 141.3 ps), setup at sign-off +3.4 ps, 5,449 hold buffers (8.6%), and
+ten control registers of the west streams listed as clocked apart (282 in
+all). The routed repair stage gained a step that moves port registers far
+from the mean onto nearer leaves (``flow/retired/port_register_clocks.tcl``).
+CI passed on a clean clone of commit 055cae4, which records the release, in
+16 min 51 s.
+
 Release 1.7
 -----------
 

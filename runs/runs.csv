@@ -108,3 +108,14 @@ signoff-15,2026-12-25,2d920ce,epi_slice,sign-off (working build),22.8,0.0,11.1,0
 signoff-15,2026-12-25,2d920ce,epi_top,sign-off (working build),3.4,0.0,9.0,0,0,,210934.9,,70120,runs/signoff-15.rst
 signoff-16,2026-12-25,b6fa486,epi_slice,release sign-off,22.8,0.0,11.1,0,0,,34196.5,62.30,59862,runs/signoff-16.rst
 signoff-16,2026-12-25,b6fa486,epi_top,release sign-off,3.4,0.0,9.0,0,0,,210934.9,,70120,runs/signoff-16.rst
+signoff-17/0,2026-12-25,19355d1,epi_top,repair stage (release 1.7 laid out again for comparison),12.9,0.0,12.9,,0,,210934.9,,,runs/signoff-17.rst
+signoff-17/2,2026-12-25,2d920ce,epi_top,repair stage (no trunk rule; clock nets bounded),15.6,0.0,10.6,,0,,210934.9,,,runs/signoff-17.rst
+signoff-17/3,2026-12-25,2d920ce,epi_top,repair stage (trunk rule on M6 only; clock nets bounded),19.4,0.0,11.6,,0,,210934.9,,,runs/signoff-17.rst
+signoff-17/4,2026-12-25,2d920ce,epi_top,repair stage (trunk rule on M6 only),12.8,0.0,13.1,,0,,210934.9,,,runs/signoff-17.rst
+signoff-17/6,2026-12-25,2d920ce,epi_top,repair stage (3 with the roots at their ports),20.7,0.0,11.3,,0,,210934.9,,,runs/signoff-17.rst
+signoff-17/7,2026-12-25,2d920ce,epi_top,repair stage (6 with early hold buffers replaced),21.0,0.0,11.1,,0,,210934.9,,,runs/signoff-17.rst
+signoff-17/8,2026-12-25,2d920ce,epi_top,repair stage (7 at hold margin 5 ps),25.9,0.0,9.0,,0,,210934.9,,,runs/signoff-17.rst
+signoff-17/9,2026-12-25,2d920ce,epi_top,repair stage (7 at hold margin 4 ps),26.0,0.0,9.8,,0,,210934.9,,,runs/signoff-17.rst
+signoff-17/10,2026-12-25,2d920ce,epi_top,repair stage (7 at hold margin 3 ps),24.3,0.0,9.0,,0,,210934.9,,,runs/signoff-17.rst
+signoff-17,2026-12-25,2d920ce,epi_slice,sign-off (working build),22.8,0.0,11.1,0,0,,34196.5,62.30,59862,runs/signoff-17.rst
+signoff-17,2026-12-25,2d920ce,epi_top,sign-off (working build),9.2,0.0,9.4,0,0,,210934.9,,66362,runs/signoff-17.rst
