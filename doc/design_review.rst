@@ -422,9 +422,9 @@ sign-off checks 8 ps; no SRAM path lost setup (worst +135.8 ps and
      - The top missed setup at SS from ``scan_in[2]`` to slice 0 by 8.5 ps:
        the register that the port budgets count from moved 48 ps later
        with the deeper slice tree.
-     - ``scan_in[2]`` moves to the west edge beside slice 0 when its path
-       misses on the routed parasitics, as ``scan_in[0]`` does; the
-       floorplan check expects both there.
+     - ``scan_in[2]`` moves to the west edge beside slice 0 on every
+       layout, as ``scan_in[0]`` does; the floorplan check expects both
+       there.
      - Hold 2, layout 17 (router +12.9 ps); Sign-off 13's slack.
    * - R34
      - major
