@@ -311,14 +311,15 @@ from the kit's tables and Elmore wire delays (about 15 ps of error).
      - Double width and spacing on M7 trunk wires beside the reserved every-
        third tracks leave no legal spacing, and a 0.064 um width is off the
        kit's width list.
-     - Up to release 1.5 the router wrote the rule at the default width on
-       every segment of the trunk, so it had no effect. The rule now keeps
-       the default width and doubles the spacing on M6 and M7, which the
-       router applies (3,835 of 3,859 trunk segments on M5 and M6 in
-       Route 9's layout 15); the legal width of 0.16 um was tried and made
-       the trunk detour (Route 9, layout 11).
-     - The sign-off's DRC of the top: passed in release 1.4 (Sign-off 9)
-       and on Route 9's layout 15 (Sign-off 11).
+     - The rule keeps the default width and doubles the spacing on M6
+       only. M7 keeps its own spacing: doubled, it reached the blockage of
+       the reserved track beside every free one, no M7 track could take the
+       trunk, and its vertical runs went on M5. The legal width of 0.16 um
+       was tried and made the trunk detour (Route 9, layout 11).
+     - Sign-off 17's trace: under the doubled M7 spacing no trunk net had
+       M7 wire; under the rule on M6 only the trunk net of layout 3 ran 39
+       of its 198 um on M7. The sign-off's DRC of the top passes (Sign-off
+       17).
    * - R24
      - major
      - A gate copy per 30 um square can drive up to about 450 flops, so a
