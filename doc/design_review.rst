@@ -316,10 +316,10 @@ from the kit's tables and Elmore wire delays (about 15 ps of error).
        the reserved track beside every free one, no M7 track could take the
        trunk, and its vertical runs went on M5. The legal width of 0.16 um
        was tried and made the trunk detour (Route 9, layout 11).
-     - Sign-off 17's trace: under the doubled M7 spacing no trunk net had
-       M7 wire; under the rule on M6 only the trunk net of layout 3 ran 39
-       of its 198 um on M7. The sign-off's DRC of the top passes (Sign-off
-       17).
+     - Sign-off 17: the trunk of release 1.8's routed top had 2,869 um on
+       M5, 5,469 um on M6 and none on M7; under the rule on M6 only it has
+       15 um on M5, 5,345 um on M6 and 3,069 um on M7. The sign-off's DRC
+       of the top passes (Sign-off 17).
    * - R24
      - major
      - A gate copy per 30 um square can drive up to about 450 flops, so a

@@ -74,8 +74,9 @@ four slices' clock pins. Two things made release 1.8's tree later:
   registers) arrived 51 ps
   after the rest: +12 ps on the mean, and the late end of the skew.
 
-No M7 wire carried any trunk net. The trunk rule doubled the spacing on M6
-and M7, and each free M7 track lies beside a reserved one, whose blockage
+No M7 wire carried any trunk net: the trunk of the routed top had 2,869 um
+on M5, 5,469 um on M6 and none on M7. The trunk rule doubled the spacing on
+M6 and M7, and each free M7 track lies beside a reserved one, whose blockage
 the doubled spacing reaches, so no M7 track could take the trunk and every
 vertical run went on M5, the pin layer of the band's ports and SRAMs.
 
@@ -204,8 +205,9 @@ What changed
   registers clocked apart, which holds the 272 that the repair stage clocks
   late on purpose.
 
-The slice's layout, rebuilt by the new flow files, is byte for byte release
-1.7's (DEF, parasitics, timing views and abstract).
+On the working build below the trunk has 15 um on M5, 5,345 um on M6 and
+3,069 um on M7. The slice's layout, rebuilt by the new flow files, is byte
+for byte release 1.7's (DEF, parasitics, timing views and abstract).
 
 The scan_in[2] step
 -------------------
