@@ -212,8 +212,8 @@ seen at this step.
 Status
 ------
 
-Commit 26ba231 gives SIGNOFF PASS at both levels on the working build
-(Sign-off 17); its release run is not recorded yet. The RTL is release 1.8's and
+Release 1.9 is the run of ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of commit 26ba231 (Sign-off 18). The RTL is release 1.8's and
 the slice's layout release 1.7's; the top's layout is new, with its pins
 where release 1.8 put them. Both levels give SIGNOFF PASS. The top's setup
 at SS passes by 9.2 ps and its hold by 9.4 ps; the slice's by 22.8 ps and
@@ -223,5 +223,5 @@ flat skew is 120.0 ps against 110 ps, the top's setup misses the +10 ps
 aimed at, and the hold-buffer shares (5.7% and 5.3%) miss 5%. Those misses
 stay in the project's open items, so by the project's own rule the block is
 not counted as signed off, although the sign-off passes at both levels. The
-README gives each figure with its run and commit. Release 1.8 is the
-release until then.
+README gives each figure with its run and commit. Release 1.9 replaces
+release 1.8.

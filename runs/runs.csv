@@ -119,3 +119,5 @@ signoff-17/9,2026-12-25,2d920ce,epi_top,repair stage (7 at hold margin 4 ps),26.
 signoff-17/10,2026-12-25,2d920ce,epi_top,repair stage (7 at hold margin 3 ps),24.3,0.0,9.0,,0,,210934.9,,,runs/signoff-17.rst
 signoff-17,2026-12-25,2d920ce,epi_slice,sign-off (working build),22.8,0.0,11.1,0,0,,34196.5,62.30,59862,runs/signoff-17.rst
 signoff-17,2026-12-25,2d920ce,epi_top,sign-off (working build),9.2,0.0,9.4,0,0,,210934.9,,66362,runs/signoff-17.rst
+signoff-18,2026-12-25,26ba231,epi_slice,release sign-off,22.8,0.0,11.1,0,0,,34196.5,62.30,59862,runs/signoff-18.rst
+signoff-18,2026-12-25,26ba231,epi_top,release sign-off,9.2,0.0,9.4,0,0,,210934.9,,66362,runs/signoff-18.rst
