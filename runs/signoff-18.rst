@@ -145,9 +145,11 @@ came out unchanged.
 CI
 --
 
-CI (``.ci/run``) runs on a clean clone of the commit that records this
-release, with an empty HOME and the machine to itself; its result follows
-here once it has run.
+CI (``.ci/run``) ran on a clean clone of commit 666b194, which records this
+release, with an empty HOME and the machine to itself: it passed in 10 min
+31 s (exit 0), with the two clock rows of ``signoff/pending`` reported as
+open and every bad-input case of the own checks detected. The commits after
+26ba231 change records, documents and pictures only.
 
 Not run
 -------
